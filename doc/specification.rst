@@ -1,0 +1,712 @@
+Wolin-MXB specification
+=======================
+
+Wolin-MXB is the memory crossbar between eight L2-slice ports and the eight
+pseudo-channel controllers of one quarter of an HBM3 stack. It is one flat
+block, ``wolin_mxb``, in ASAP7, timed at 833 ps (1.2 GHz) at the SS corner
+(0.63 V, 100 C). Requests enter on the north edge, are hashed to a channel and
+wait in virtual output queues (VOQs) of their port until an iSLIP allocator
+passes them through an 8x8 request crossbar. They leave on the south edge
+against channel credits. Responses enter on the south edge, pass an 8x8
+response crossbar into the reorder buffer of their port and leave on the north
+edge in request order. A register ring node on its own clock holds the hash
+configuration.
+
+The block contains about 85,000 cells and 48 SRAM macros and is signed off as
+one level. Its ports, link formats and registers, and the outcome wherever
+requests meet on one address or resource, are specified in the Wolin-MXB
+interface.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Clock
+     - 833 ps at SS (0.63 V, 100 C) with 5% OCV, setup uncertainty 25 ps
+   * - Outline
+     - Rectangle of about 1.7:1, long edges north and south, fixed at RTL freeze
+   * - Utilization
+     - 56%
+   * - Signal layers
+     - M1 to M7
+   * - Static IR drop
+     - At most 2% per rail
+   * - SLVT cells
+     - At most 32% of cells
+   * - ``xbar_clk`` insertion delay
+     - At most 380 ps at every flop and macro clock pin
+   * - ``xbar_clk`` skew
+     - At most 60 ps
+   * - Gated ``xbar_clk`` flops
+     - At least 85%
+   * - Request latency, port to channel
+     - At most 9 cycles without contention, gating active
+   * - Response latency, channel to port
+     - At most 8 cycles once the tag is next
+   * - Throughput
+     - 2.4 uniform random 64-byte reads per cycle from all ports, at any
+       accepted queue depth
+
+Floorplan
+---------
+
+The core is about 460 x 271 um (1.7:1). The macros take 53,540 um2 (16
+request buffer macros of 8.36 x 28.0 um and 32 reorder macros of
+33.25 x 46.8 um) and the placed cells about 16,000 um2, so 56% utilization
+gives about 124,600 um2. The outline is fixed at RTL freeze from the measured
+cell area. From north to south the core has four bands.
+
+.. list-table:: Bands
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Band
+     - Height
+     - Content
+   * - North
+     - 14 um
+     - Port ingress and egress registers under their pins
+   * - Macro
+     - 191.2 um
+     - Reorder columns with logic channels between them
+   * - Middle
+     - 32 um
+     - Request buffer macros and VOQ control at the foot of each strip, the
+       allocator and the clock branch point at the centre, the ring node at
+       the west end
+   * - South
+     - 34 um
+     - Channel queues, request crossbar outputs, credit counters and
+       response ingress under the channel pins
+
+The bands add up to 271.2 um. Each port owns a strip 57.5 um wide, port 0 at
+the west. A reorder column is the four 64x256 banks of one port, abutted, so
+it is 4 x 46.8 = 187.2 um high, and a 2 um keep-out on every side sets the
+macro band at 191.2 um. Columns stand in pairs of strips. The column of port
+``2k`` stands at the west of its strip in orientation MY, and the column of
+port ``2k+1`` at the east of its strip in R0, so both face a logic channel of
+44.5 um that the two ports share (2 + 33.25 + 44.5 + 33.25 + 2 = 115 um for a
+pair of strips). Each port's half of the logic channel holds its response
+lane multiplexers at mid-height and its regional clock gate. The two request
+buffer macros of a port stand in the middle band at the foot of its strip.
+
+Routing
+~~~~~~~
+
+The crossbars are bound by horizontal wiring. Each of the 8 request buses
+(about 140 wires) and 8 response buses (about 266 wires) spans the width of
+the block, so about 3,250 wires cross every vertical cut. The macros block M1
+to M4, which leaves M6 (horizontal, 64 nm pitch) as the only horizontal
+signal layer over them.
+
+.. list-table:: Track demand at a vertical cut through an inner column
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Bands and layers
+     - Tracks
+     - Demand
+   * - Macro band, M6
+     - 2,990
+     - 2,130 response wires, 71% before straps
+   * - Middle and south bands, M4 and M6, outside the request buffer macros
+     - 2,406, about 2,100 after straps
+     - 1,120 request wires and local logic
+   * - North band, M4 and M6
+     - About 500
+     - Local logic
+
+Request buses therefore run east to west in the middle and south bands on M4
+and M6. Response buses rise from the channel ingress through the logic
+channels on M5 and M7 and spread east to west on M6 over all four bank rows.
+Power straps on M6 over the columns are kept at a pitch wide enough that they
+take less than 10% of those tracks. The figures above are planned. The
+demand at global route is not yet measured, and this table is updated from
+it.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps over the cells and macros and
+M7 to M9 straps above them. The macros' supply pins on M4 are reached from
+M5. The sources are a 50 um array of bump points on each rail, as given in the
+Wolin-MXB integration notes, section Power. The static drop limit of 2% per
+rail is this block's share of the chip's drop. The macros draw an estimated
+65.6 mW at full rate (1.6 mW for each of 32 reorder macros and 0.9 mW for
+each of 16 request buffer macros).
+
+Clocking
+--------
+
+============  ============  ========  ========================  ==================
+Clock         Source pin    Period    Setup / hold uncertainty  Modes
+============  ============  ========  ========================  ==================
+``xbar_clk``  ``xbar_clk``  0.833 ns  25 / 8 ps                 ``func``
+``scan_clk``  ``xbar_clk``  10 ns     300 / 8 ps                ``shift``
+``ring_clk``  ``ring_clk``  4.0 ns    100 / 8 ps                ``func``, ``shift``
+============  ============  ========  ========================  ==================
+
+``xbar_clk`` and ``ring_clk`` are asynchronous in both modes, and in ``shift``
+so are ``scan_clk`` and ``ring_clk``, because the unscanned synchronizers keep
+paths between them. Mode ``func`` holds ``scan_en`` low. Mode ``shift`` holds
+it high, which opens every regional gate through its test enable. The ring
+flops form a chain of their own shifted by ``ring_clk``, so no chain mixes
+clocks and no lockup latch is needed. Synchronizer flops are not scanned.
+
+Clock tree
+~~~~~~~~~~
+
+``xbar_clk`` enters 2 um from the southwest corner and is distributed by a
+planned trunk. From the pin the trunk runs on M6 and M7 at double width to a
+branch point in the middle band below the centre of the block, because
+buffers cannot stand on the macros. From there a balanced tree reaches 12
+taps, each with one regional gate (an ICG with test enable). The eight port
+gates stand at the middle of their strip's logic channel, and the four pair
+gates in the south band. The port ingress registers, ``port_req_ready``, the
+allocator, the configuration unit and the reset synchronizer are clocked from
+ungated taps.
+
+.. table:: Insertion delay at SS
+
+   ==============================================================  =======
+   Segment                                                         Delay
+   ==============================================================  =======
+   Pin to branch point, trunk at about 0.3 ps/um with repeaters    110 ps
+   Branch point to the farthest tap, at the same rate              80 ps
+   Regional gate                                                   35 ps
+   Leaf tree of a region                                           100 ps
+   Total without derate                                            325 ps
+   Total with the 5% late derate                                   341 ps
+   Limit                                                           380 ps
+   ==============================================================  =======
+
+Skew is the spread of arrival times over every ``xbar_clk`` flop and macro
+clock pin at one corner, without derates. Its target is 30 ps. The derate
+acts on the part of two clock paths that they do not share, about 200 ps
+after the branch point, late on one path and early on the other, which adds
+2 x 5% x 200 = 20 ps. Skew with derate is then 50 ps against the 60 ps limit.
+
+Ungated flops must stay below 15% of ``xbar_clk`` flops. The planned ungated
+set is about 7%. The per-region clock report gives insertion, skew and
+enable slack for each gate at both corners. It is not yet measured.
+
+Port timing reference
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input and output delay of the block is counted from the mean clock
+arrival at its port registers, at each corner, and the constraints declare
+them that way. The neighbours' registers must be clocked at that arrival
+within the tolerance given in the Wolin-MXB integration notes, section Clock
+arrival. An output to a port then has 833 - 430 - 25 = 378 ps, less its
+register's offset from the mean, for clock-to-output, the output buffer and
+the wire. Counted from the pin, the same output would keep only
+833 - 341 - 430 - 25 = 37 ps. If the neighbours were clocked at the pin while
+the block is timed against the mean arrival, each block would still pass its
+own sign-off, but every path leaving the block would lose about 325 ps of
+setup and every input as much hold margin. The reference is therefore a
+requirement on integration.
+
+Regional gating
+~~~~~~~~~~~~~~~
+
+Cycle ``t`` is the period after rising edge ``E(t)``. A gate latches its
+enable while the clock is low, so a gated flop captures at ``E(t+1)`` only if
+its region's enable was high during cycle ``t``. Every enable term must
+therefore be high in the cycle before the edge at which its region has to
+capture or change state. A region runs in the cycle a beat reaches it,
+including beats that come from another region.
+
+A region's enable is the OR of registered busy terms, of raw inputs where the
+budget allows, and of the synchronized reset ``rst`` and its one-cycle delayed
+copy. The reset terms keep every gate open during reset and for the cycle
+after it, so that the synchronous reset reaches every flop. A registered term
+keeps its gate open until the edge that clears it, since a flop behind a
+closed gate cannot clear itself.
+
+.. list-table:: Enable terms
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Gate
+     - Terms
+   * - Port ``p``
+     - Own busy terms (ingress or transport stage valid, a VOQ not empty or a
+       link pending, a write open, a tag outstanding, a lane register valid,
+       a drain read in flight, output queue not empty), an allocator issue to
+       port ``p`` in this or the previous cycle, a response beat for port
+       ``p`` in any channel ingress, ``rst``, ``rst`` delayed
+   * - Pair ``q``
+     - Own busy terms (a channel queue not empty, a ``chan_req_valid``
+       output register high, a registered credit pulse high, a response
+       ingress not empty), an allocator issue towards channel ``2q`` or
+       ``2q+1`` in this or the two previous cycles, raw ``chan_rsp_valid``
+       and ``chan_req_credit`` of both channels, ``rst``, ``rst`` delayed
+
+The registered credit pulses and the output valid registers are in the pair
+enable because a credit pulse registered in the last active cycle would
+otherwise stay high behind the closed gate. The allocator, which is ungated,
+would then count it in every cycle and send more beats than the queue holds.
+An assertion checks every region's enable against every beat that enters it.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The enable of a gate sets up at the gate's clock pin, which sees the clock
+135 ps (gate and leaf tree) before the leaves from which port delays are
+counted.
+
+.. table:: Enable budget from a raw input at SS
+
+   =======================================================  ============  ============
+   Term                                                     Port gate     Pair gate
+   =======================================================  ============  ============
+   Period                                                   833 ps        833 ps
+   Input delay (``port_req_valid``, ``chan_rsp_valid``)     -450 ps       -300 ps
+   Setup uncertainty                                        -25 ps        -25 ps
+   Gate enable setup                                        -40 ps        -40 ps
+   Gate clock pin ahead of the leaves                       -135 ps       -135 ps
+   5% derate on the launch and capture clock paths          About -24 ps  About -24 ps
+   Left for wire and OR                                     About 159 ps  About 310 ps
+   =======================================================  ============  ============
+
+A port gate stands about 110 um from the north pins, and 159 ps does not
+cover that wire and an OR of the enable terms at SS. The port ingress
+register is therefore ungated, and the port enable is formed from it and other
+flops, never from a raw port input. A pair gate stands beside the channel
+pins, so the pair enable takes ``chan_rsp_valid`` and ``chan_req_credit`` raw.
+
+Units and pipeline
+------------------
+
+The RTL is divided by clock region. Each region is one instance, which the
+floorplan and clock scripts find by name.
+
+.. list-table:: Instances
+   :header-rows: 1
+   :widths: 22 20 43 15
+
+   * - Instance
+     - Module
+     - Content
+     - Clock
+   * - ``u_port0`` to ``u_port7``
+     - ``mxb_port_region``
+     - Ingress, request buffer, VOQs, response lanes, reorder buffer, egress
+     - Port gate ``p``
+   * - ``u_chpair0`` to ``u_chpair3``
+     - ``mxb_channel_pair``
+     - Two channel queues, request crossbar outputs, credit counters,
+       response ingress
+     - Pair gate ``q``
+   * - ``u_allocator``
+     - ``mxb_allocator``
+     - iSLIP allocator, channel space counts, response lane priority
+     - Trunk
+   * - ``u_clocking``
+     - ``mxb_clocking``
+     - 12 regional gates, enable terms, reset synchronizer
+     - Trunk
+   * - ``u_config``
+     - ``mxb_config``
+     - Applied configuration, quiesce and load
+     - Trunk
+   * - ``u_ring``
+     - ``mxb_ring_node``
+     - Ring node, registers, its side of the crossings
+     - ``ring_clk``
+
+SRAMs, clock gates and synchronizers stand behind wrappers
+(``mxb_sram_2p_64x64``, ``mxb_sram_1p_64x256``, ``mxb_clock_gate``,
+``mxb_sync2``). The flops of a synchronizer are named ``sync_stage1`` and
+``sync_stage2``, and scan insertion skips them by that name.
+
+Request path
+~~~~~~~~~~~~
+
+A beat on the port pins in cycle 0 is captured by the ingress register at
+``E(1)``, which is on the ungated trunk. The transport register at ``E(2)``
+computes the channel, assigns a tag to a header from the port's 128 tags in
+acceptance order, writes the source port and tag into the header and carries
+the beat south. At ``E(3)`` the beat is written into the request buffer (two
+64x64 two-port macros that together hold one 128-bit entry) and linked into
+one of eight VOQs, kept as linked lists with next pointers and a free list in
+flops. The VOQ head summaries (valid, write, write complete) are written at
+the same edge, so the allocator sees a new header in cycle 3.
+
+The ingress counts free buffer entries and free tags itself, so
+``port_req_ready`` comes from a flop. A read header needs one entry and one
+tag, and a write header five entries and one tag. Because the counts sit
+behind the port gate, ready also reserves five entries and one tag for each
+beat that has been accepted but not yet counted. A data beat of a started write needs
+nothing, since its header reserved its entry. A write links into its VOQ at
+its header, and its data beats follow into the entries reserved for them.
+
+When the allocator issues from VOQ ``c`` of a port in cycle ``g``, the head
+of that VOQ addresses the buffer at ``E(g+1)``, the head pointer and summary
+are updated at the same edge, and the beat is in the port's read data
+register at ``E(g+2)``. The pair of channel ``c`` selects it through the
+request crossbar into the channel queue at ``E(g+3)``. The channel output
+register is loaded from the queue head at ``E(g+4)`` while the channel's
+credit count is above zero. The credit count rises by each ``chan_req_credit``
+pulse and falls by each beat sent, starting from zero.
+
+Allocator
+~~~~~~~~~
+
+The allocator runs one iSLIP iteration per cycle. Port ``p`` requests channel
+``c`` when VOQ ``c`` of port ``p`` has a head, that VOQ is not masked, neither
+the port nor the channel is locked by a write, and the space count of ``c`` is
+at least one. Each channel grants one requesting port by round-robin from its
+grant pointer, and each port accepts one granting channel by round-robin from
+its accept pointer. The pointers move past the matched port and channel only
+on an accepted grant. A VOQ that issued in the current cycle is masked for
+that cycle, since its summary is one cycle stale.
+
+The allocator keeps a space count for each channel. It is set to
+``CHANNEL_QUEUE_DEPTH`` at reset, raised by each credit pulse (registered in
+the pair region, one cycle after the pin) and lowered by each beat issued to
+the channel. A beat that meets a credit passes the queue in the cycle it
+arrives, so the queue holds beats only while credits are out, and a beat can
+never arrive at a full queue at any depth.
+
+A read header and a write header are both granted at a space of one. An
+accepted write locks its port and its channel. Data beat ``k`` (1 to 4) is
+issued in a later cycle when it is linked in the buffer and the space count is
+at least one, and otherwise the lock waits a cycle. Issuing the fourth beat
+releases the lock. A write therefore takes part in every match as a read does
+and is served in its round-robin turn. A rule that granted a write only at a
+space of min(5, depth) starved it behind other ports' reads to a busy channel,
+because each returned credit raised the space to one and the next match gave
+it to a read. The port would then have stopped once its tags or buffer entries
+ran out, since its responses drain in request order.
+
+The allocator also delays each issue by two cycles to drive the request
+crossbar select of each channel, raises the enable terms for the regions that
+an issue will reach, and runs the 3-bit response lane priority counter, which
+starts at 0 and advances every cycle.
+
+Response path
+~~~~~~~~~~~~~
+
+The response side has no flow control inside the block. Each channel has a
+two-entry ingress behind a registered ``chan_rsp_ready``, which is high when
+a beat can be taken next cycle, counting the pop of this cycle. The ingress
+heads of all eight channels are seen by every port.
+
+Each port has two response lanes, lane 0 for even tags and lane 1 for odd
+tags. A lane picks, among the channels whose head is for its port and its tag
+parity, the first in the order given by the priority counter, the counter plus
+one and so on modulo 8, and registers the beat. The pair regions compute the
+same winner to pop their heads.
+
+The reorder buffer of a port is four 64x256 single-port macros. A beat is
+written to bank ``tag[1:0]``, row ``{tag[6:2], beat}``, so lane 0 writes
+banks 0 and 2 and lane 1 banks 1 and 3, and the lanes never collide. A write
+acknowledge sets its tag's arrival bit without a macro write. Writes have
+priority over the drain read, which waits a cycle on a bank conflict.
+
+The drain reads the head tag's beats in request order into a four-entry output
+queue that drives the north pins from flops. ``port_rsp_ready`` arrives 450 ps
+into the cycle, too late to stop a read already issued, so the drain issues a
+read only while the free entries of the queue exceed the reads in flight.
+
+Configuration unit and ring node
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_config`` holds the applied configuration (shift and mask) and a header
+block, which every port applies to ``port_req_ready`` for headers only. The
+ring node ``u_ring`` holds the registers of the Wolin-MXB interface, section
+Register ring, serves ring frames and holds the change pending bit. The two
+meet through a four-phase handshake.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Signal
+     - Direction
+     - Synchronization
+   * - ``load_req``
+     - Crossbar to ring
+     - Two-stage synchronizer
+   * - ``load_ack``
+     - Ring to crossbar
+     - Two-stage synchronizer
+   * - ``change_pending``
+     - Ring to crossbar
+     - Two-stage synchronizer
+   * - ``xfer_shift``, ``xfer_mask``
+     - Ring to crossbar
+     - Held stable while ``load_ack`` is high, captured only when the
+       synchronized ``load_ack`` is high
+
+A load runs after the crossbar's reset and whenever the synchronized
+``change_pending`` is high:
+
+#. The header block is set.
+#. After the block has been set for at least three cycles, so that a header
+   accepted as it took effect has reached the idle bits, the unit waits until
+   every port has reported idle for one cycle. A port is idle when no beat is
+   in its ingress or transport stage, no write is part-way through its
+   ingress and none of its tags is outstanding.
+#. The unit waits for ``load_ack`` low and raises ``load_req``.
+#. The ring node, seeing ``load_req`` high and ``load_ack`` low, copies
+   ``HASH_SHIFT`` and ``HASH_MASK`` to ``xfer_shift``, ``xfer_mask`` and the
+   applied registers, raises ``load_ack`` and clears the pending bit, which
+   stays set if ``CONTROL`` is written in that cycle.
+#. The unit, seeing ``load_ack`` high, captures ``xfer_shift`` and
+   ``xfer_mask`` and lowers ``load_req``.
+#. The ring node, seeing ``load_req`` low, lowers ``load_ack``.
+#. The unit, seeing ``load_ack`` low, clears the header block unless a change
+   is pending again.
+
+Each side acts only on the level of the other, so a handshake cut short by
+either reset restarts from its first step.
+
+Assertions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Condition that never fails
+   * - Clocking
+     - A beat entering a region finds its enable high in the cycle before
+       the capturing edge
+   * - Allocator
+     - The space count of channel ``c`` equals ``CHANNEL_QUEUE_DEPTH`` plus
+       the registered credit pulses of ``c`` received so far less the beats
+       issued to ``c``, and lies between 0 and ``CHANNEL_QUEUE_DEPTH + 15``
+   * - Channel pair
+     - A channel queue is never written when full
+   * - Port region
+     - No response beat arrives for a tag that is not outstanding, and the
+       output queue never overflows
+   * - Testbench
+     - Every request beat reaches its channel within 9 cycles and every
+       response beat its port within 8 cycles of its tag becoming next,
+       without contention and with gating active
+
+Latency
+-------
+
+Latency is counted in ``xbar_clk`` cycles from the cycle a beat is on the
+input pins to the cycle it is on the output pins, with gating active and no
+contention.
+
+.. table:: Latency budget
+
+   ================================  =====  ================================  =====
+   Request stage                     Cycle  Response stage                    Cycle
+   ================================  =====  ================================  =====
+   Ingress register, ungated         1      Channel ingress register          1
+   Transport register, hash and tag  2      Lane arbitration and multiplexer  2
+   Buffer write, VOQ link            3      Reorder macro write               3
+   Allocator match                   4      Drain read, tag is next           4
+   Buffer read address               5      Read data register                5
+   Read data register                6      Output queue to pins              6
+   Crossbar into channel queue       7
+   Channel output register           8
+   Limit                             9      Limit                             8
+   ================================  =====  ================================  =====
+
+A request reaches the channel pins 8 cycles after the port pins, one under its
+limit, and a response 6 cycles after the channel pins once its tag is next,
+two under its limit. Each data beat of a write that the L2 sends back to back
+takes the same 8 cycles.
+
+Throughput
+----------
+
+A pseudo-channel delivers at most one 64-byte read every two controller
+cycles, which is one read every three ``xbar_clk`` cycles. The eight channels
+together therefore peak at 8/3 = 2.67 reads per cycle, and the target of 2.4
+reads per cycle is 90% of that peak. Spread uniformly, it asks each port and
+each channel for 0.3 request beats and 0.6 response beats per cycle.
+
+.. list-table:: Throughput budget
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Derivation
+   * - Allocator
+     - One iteration per cycle must match 0.3 beats per channel per cycle.
+       The crossbar clock runs at 1.5 times the 800 MHz controller clock,
+       which covers the loss of a single iteration against a maximal match.
+   * - Response lanes
+     - A single lane fed from the channel ingress saturates near 0.62 beats
+       per cycle, too close to the 0.6 asked. Two lanes by tag parity each
+       carry about half.
+   * - Output queue
+     - Four cycles pass from a drain read to the registered pop that
+       ``port_rsp_ready`` allows. With two entries the drain could issue two
+       reads per four cycles, 0.5 beats per cycle and 2.0 reads per cycle for
+       the block. Four entries let it issue every cycle.
+   * - Tags
+     - 128 tags per port sustain 0.3 reads per cycle for a round trip of up
+       to 128 / 0.3 = 426 cycles (about 355 ns).
+
+The workload run measures the throughput at the set depth, and a project
+script repeats it at depths 2, 9 and 14. These figures are not yet measured.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 8 23 15
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Orientation
+     - Clock
+   * - Request buffer, two per port
+     - ``fakeregfile_64x64``, two-port
+     - 8.36 x 28.0
+     - 16
+     - R0 or MY, pins toward the logic
+     - Port gate
+   * - Reorder buffer, four per port
+     - ``fakeram7_64x256``, single-port
+     - 33.25 x 46.8
+     - 32
+     - MY for even ports, R0 for odd ports, pins toward the logic channel
+     - Port gate
+
+The request buffer macro ``u_reqbuf_lo`` holds entry bits 63:0 and
+``u_reqbuf_hi`` bits 127:64. The reorder banks are ``u_rob_bank0`` to
+``u_rob_bank3``. Each wrapper names its macro ``u_macro``, so a full path
+reads ``u_port3/u_rob_bank2/u_macro``.
+
+Simulation uses models written by the project, because the kit ships a stub
+for one macro and a model with other ports for the other. The macros' Liberty
+is a single typical view, so they carry a 10% derate, and their timing and
+power figures are estimates. Both macros block M1 to M4, and M5 and above
+route over them. All their pins are on M4 along one edge, so a macro is never
+rotated by 90 degrees.
+
+Channel hash
+------------
+
+The channel of a request is computed in the transport register from the
+applied configuration, with the function of the Wolin-MXB interface, section
+Channel hash. The interleave field ``line_addr[s+2:s]`` lies within line
+address bits 9 to 0 and the fold groups cover bits 10 to 33, so the two never
+overlap. With the reset values (``HASH_SHIFT`` and ``HASH_MASK`` zero),
+consecutive lines go to consecutive channels. The applied configuration
+changes only through the load in section Configuration unit and ring node,
+with no request in flight, so every request is hashed with exactly one
+configuration.
+
+Resets
+------
+
+``xbar_rst_n`` and ``ring_rst_n`` are asserted asynchronously at the pins and
+reach the logic through two-stage synchronizers as synchronous resets,
+because ASAP7 has no scan flop with an asynchronous reset. The synchronized
+crossbar reset ``rst`` is made in ``u_clocking`` and the ring reset inside
+``u_ring``. Every flop that holds control state is reset. Wide data flops
+qualified by a valid bit are not, and neither are the macros or the
+synchronizer flops.
+
+.. table:: Minimum reset length, in cycles of the domain's clock
+
+   ==============  ==============  ==========================================================
+   ``xbar_rst_n``  ``ring_rst_n``  Term
+   ==============  ==============  ==========================================================
+   2               2               Both synchronizer stages take the asserted level, from any
+                                   start state
+   1               1               One cycle of synchronized reset in which every flop takes
+                                   its reset value, in the crossbar with every gate held open
+   1               1               Margin for the sampling edge nearest the falling pin,
+                                   which may resolve either way
+   4               4               Minimum low time
+   ==============  ==============  ==========================================================
+
+The length covers the whole sequence from the falling pin to the edge at which
+every flop of the domain has taken its reset value, so that the domain is
+reset before the pin is released. The pipelines need no more, since every
+control flop is cleared at that one edge. The configuration handshake needs no
+longer reset either. After its reset the crossbar holds ``load_req`` low until
+it sees ``load_ack`` low, and the ring node lowers ``load_ack`` whenever it
+sees ``load_req`` low, so a handshake cut by either reset ends and restarts by
+itself at any phase of the other clock. The synchronizers of the crossings
+are not reset and carry the present level of their source within two cycles.
+
+``rst`` falls at the second rising edge after the pin rises, or at the third
+when the first edge samples the pin as it rises, and the gates stay open for
+the cycle after. A credit pulse or ring byte sent from the
+fourth rising edge after its reset rises, as the Wolin-MXB interface requires,
+therefore meets logic out of reset.
+
+A crossbar reset alone discards every request, response, tag and credit.
+Because ``xbar_rst_n`` is shared with the L2 slices and controllers, the
+controllers return their allowance afresh. The crossbar then loads the
+configuration from the ring registers, waiting while the ring is in reset,
+before it raises ``port_req_ready``. A ring reset alone returns the registers
+to their reset values and sets the change pending bit. Traffic runs on the old
+configuration until the crossbar applies the reset values as it applies any
+change.
+
+Sizing
+------
+
+``CHANNEL_QUEUE_DEPTH`` sets the depth of each channel queue, in 128-bit flop
+entries. Depths from 2 to 14 are accepted and 9 is planned. Any depth is
+correct, since the space count never lets a beat reach a full queue, and the
+throughput target holds at every accepted depth. The depth is set after the
+first synthesis to the value whose cell count comes nearest 85,000.
+
+.. table:: Cell count by depth
+
+   =========  =========================================  ===============
+   Depth      Cells                                      Run
+   =========  =========================================  ===============
+   2          Not yet measured (about 57,000 expected)   First synthesis
+   Set depth  Not yet measured                           First synthesis
+   =========  =========================================  ===============
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Level
+     - ``wolin_mxb``, one level
+   * - Configuration
+     - ``signoff/wolin_mxb.toml``
+   * - Locked limits
+     - ``signoff/wolin_mxb.limits.toml``
+   * - Modes
+     - ``func`` (``constraints/func.sdc``) and ``shift``
+       (``constraints/shift.sdc``)
+   * - Throughput goal
+     - Figure ``bench_reads_per_cycle``, at least 2.4, printed by the bench run
+       ``test=workload`` as ``FIGURE reads_per_cycle N``
+
+Model checking
+--------------
+
+The request and response protocol and the allocator pipeline are checked
+with two Murphi models at the smallest size at which requests collide, before
+the allocator RTL is written. The message model covers port requests, tags,
+request buffer entries, channel credits, responses in any order, the drain in
+request order and a hash change at quiesce, and treats a message that a state
+does not expect as an error. The pipeline model follows the allocator cycle by
+cycle with the VOQ head summaries, the issue mask, the write lock and the
+space count, with only the stalls and bypasses of section Allocator. Both
+check ownership, data, order and deadlock, and ``make model`` runs them
+outside CI. Their sizes, what they leave out, what they found and the
+decisions taken in writing them are given in the Wolin-MXB protocol models.
+Each counterexample becomes a bench run.
