@@ -46,7 +46,7 @@ module mxb_reorder_buffer (
   logic issue_read;
   logic tag_drained;
 
-  // drain pipeline, macro read then read data register
+  // drain pipeline, macro read straight into the output queue
   logic read_valid;
   logic [6:0] read_tag;
   logic read_last;
@@ -89,12 +89,12 @@ module mxb_reorder_buffer (
   // drain decision
   assign drain_lane = drain_tag[0];
   assign conflict = lane_to_macro[drain_lane] && lane_tag[drain_lane][1] == drain_tag[1];
-  assign room = {1'b0, queue_count} + {3'd0, read_valid} + {3'd0, push_valid} < 4'd4;
+  assign room = {1'b0, queue_count} + {3'd0, read_valid} < 4'd4;
   assign want_read = drain_beat ? head_second : head_first;
   assign issue = room && (head_ack || (want_read && !conflict));
   assign issue_read = issue && !head_ack;
   assign tag_drained = issue && (head_ack || drain_beat);
-  assign drain_busy = read_valid || push_valid;
+  assign drain_busy = read_valid;
 
   // head bits with write-through of this edge's arrivals and a lookahead for the next tag
   // following_tag holds drain_tag + 1, so the lookup starts at a register
@@ -151,30 +151,20 @@ module mxb_reorder_buffer (
       read_tag <= '0;
       read_last <= 1'b0;
       read_write <= 1'b0;
-      push_valid <= 1'b0;
-      push_tag <= '0;
-      push_last <= 1'b0;
-      push_write <= 1'b0;
     end else begin
       read_valid <= issue;
       read_tag <= drain_tag;
       read_last <= head_ack || drain_beat;
       read_write <= head_ack;
-      push_valid <= read_valid;
-      push_tag <= read_tag;
-      push_last <= read_last;
-      push_write <= read_write;
     end
   end
 
-  // read data register, zero for an acknowledge
-  always_ff @(posedge clk) begin
-    if (read_write) begin
-      push_data <= '0;
-    end else begin
-      push_data <= bank_rdata[read_tag[1:0]];
-    end
-  end
+  // the output queue takes the macro output, zero for an acknowledge
+  assign push_valid = read_valid;
+  assign push_tag = read_tag;
+  assign push_last = read_last;
+  assign push_write = read_write;
+  assign push_data = read_write ? '0 : bank_rdata[read_tag[1:0]];
 
   // checks, armed by the first reset so that a random start state does not trip them
   logic checks_armed = 1'b0;
