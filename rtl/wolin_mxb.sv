@@ -1,5 +1,5 @@
 module wolin_mxb #(
-  parameter int CHANNEL_QUEUE_DEPTH = 9
+  parameter int CHANNEL_QUEUE_DEPTH = 2
 ) (
   input  logic              xbar_clk,
   input  logic              xbar_rst_n,
