@@ -1,0 +1,9 @@
+# settings of the bad floorplan case: the signal layers reach M8
+MACRO_KEEPOUT = 2
+CORE_MARGIN = 2.16
+UTILIZATION = 56
+UTILIZATION_TOLERANCE = 3
+SIGNAL_LAYERS = M2-M8
+CLOCK_LAYERS = M4-M7
+XBAR_CHAINS = 16
+RING_CHAINS = 1
