@@ -236,6 +236,10 @@ the channel side the controller copies ``src_port`` and ``tag`` from the header
 into ``chan_rsp_port`` and ``chan_rsp_tag``, and may return responses and the
 two beats of a read in any order. ``chan_rsp_ready`` comes from a register.
 
+A port has at most 128 requests outstanding. A request is outstanding from the
+cycle its header is accepted until its last response beat is taken on the port,
+and ``port_req_ready`` stays low for a header while 128 are outstanding.
+
 On each port the crossbar returns responses in the order in which that port's
 headers were accepted, and the two beats of a read in beat order.
 ``port_rsp_tag`` is the tag assigned to the request, ``port_rsp_last`` is high
@@ -286,7 +290,8 @@ with ``ring_in_valid`` high. The node passes every byte to ``ring_out`` one
 
 A frame that arrives with ``done`` low and ``hops`` zero is served by this
 node: ``done`` is set, a write updates the register from byte 2, and a read
-replaces byte 2 with the register's value. A frame with ``done`` low and
+replaces byte 2 with the register's value. A served write passes byte 2
+unchanged. A frame with ``done`` low and
 ``hops`` non-zero leaves with ``hops`` one lower. A frame with ``done`` set
 passes unchanged. The node counts bytes from its reset, so the ring master must
 start a new frame on the first valid byte after a ring reset, and must send its
@@ -320,7 +325,7 @@ first byte no sooner than the fourth rising edge of ``ring_clk`` after
      - ``CONTROL``
      - read, write
      - 0x00
-     - Write bit 0 as 1 to request a change to the values in ``HASH_SHIFT`` and ``HASH_MASK``. Reads give bit 0 high while a change is pending.
+     - Write bit 0 as 1 to request a change to the values in ``HASH_SHIFT`` and ``HASH_MASK``. A write with bit 0 low has no effect. Reads give bit 0 high while a change is pending, and bits 7:1 as 0.
    * - 0x04
      - ``APPLIED_SHIFT``
      - read
@@ -339,8 +344,10 @@ Configuration change
 --------------------
 
 A change is pending from a write of ``CONTROL`` bit 0, and from the end of a
-ring reset. While it is pending the crossbar accepts no new header on any
-port, but still takes the data beats of a write whose header it has accepted.
+ring reset. New headers are refused from at most 16 ``xbar_clk`` cycles after
+the last byte of the ``CONTROL`` frame is on ``ring_in``, and a header accepted
+before then uses the old configuration. While the change is pending the
+crossbar accepts no new header on any port, but still takes the data beats of a write whose header it has accepted.
 It takes the values of ``HASH_SHIFT`` and ``HASH_MASK`` once no write is part
 way through any port's ingress and every tag of every port is free, that is,
 every accepted request has been answered in full on its port. The change is
@@ -354,9 +361,10 @@ Resets
 ``xbar_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 synchronously inside the block. A domain is in reset from the second rising
 edge of its clock after its reset pin falls until the second rising edge after
-it rises. While the crossbar is in reset, ``port_req_ready``,
-``port_rsp_valid``, ``chan_req_valid`` and ``chan_rsp_ready`` are low, and all
-requests, responses, tags and credits are discarded. After the crossbar reset
+it rises. Its registered outputs follow one edge later: ``port_req_ready``,
+``port_rsp_valid``, ``chan_req_valid`` and ``chan_rsp_ready`` are low from the
+third rising edge of ``xbar_clk`` after ``xbar_rst_n`` falls until the third
+after it rises, and all requests, responses, tags and credits are discarded. After the crossbar reset
 the crossbar loads the configuration from the ring registers before it raises
 ``port_req_ready``, and waits for that while the ring is in reset. While the
 ring is in reset, ``ring_out_valid`` is low and ring bytes are ignored. A ring
@@ -375,6 +383,26 @@ reset values as above.
      - 4 ``ring_clk`` cycles
 
 The derivation is in the specification, section Resets.
+
+Latency
+-------
+
+Latency is counted in ``xbar_clk`` cycles between handshakes on the pins, with
+the regional clock gates active and no other traffic in the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Limit
+   * - A request beat, header or write data, from its acceptance on the port to
+       ``chan_req_valid`` with that beat, the channel holding a credit
+     - 9 cycles
+   * - A response beat from its acceptance on the channel, or from the cycle in
+       which the last response beat of every earlier request of its port has
+       been accepted on its channel if that is later, to ``port_rsp_valid`` with
+       that beat, ``port_rsp_ready`` high
+     - 8 cycles
 
 Where requests meet
 -------------------
