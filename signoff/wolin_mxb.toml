@@ -1,0 +1,54 @@
+include = "signoff/wolin_mxb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/wolin_mxb.v"
+def = "build/flow/3_place.def"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories
+# The kit ships a stub for the single-port macro and a model with other ports for the two-port one.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["xbar_rst_n", "ring_rst_n"]
+reason = "asserted asynchronously at the pins and released through a two-stage synchronizer in each domain"
+
+# configuration handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.load_req*"]
+reason = "load request, held high by the crossbar until the ring node acknowledges it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.load_ack*", "u_ring.change_pending*"]
+reason = "acknowledge and pending change, levels that the ring node holds for the crossbar"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.xfer_shift*", "u_ring.xfer_mask*"]
+reason = "configuration word, held by the ring node while load_ack is high and captured only when the synchronized acknowledge is high"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement; scan_en low holds them in mission mode"
