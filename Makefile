@@ -5,7 +5,14 @@ BUILD ?= build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all ci signoff clean
+SIGNOFF_CONFIG := signoff/wolin_mxb.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# equivalence is proved on the flow's last netlist
+FLOW_DIR ?= $(BUILD)/flow
+EQ_NETLIST = $(FLOW_DIR)/3_place.v
+
+.PHONY: all ci ci-function ci-early signoff clean
 
 all: place
 
@@ -14,6 +21,19 @@ include tools/sim.mk
 include flow/flow.mk
 include tests/tests.mk
 -include model/murphi/murphi.mk
+
+# continuous integration: function checks, the flow as far as it goes, early sign-off and own checks
+ci: ci-function place ci-early check-floorplan eqcheck fourstate
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+ci-early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+# the whole sign-off, outside continuous integration
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,81 @@
+FLOW_DIR ?= $(BUILD)/flow
+SYNTH_NETLIST ?= $(BUILD)/synth/wolin_mxb.v
+FLOW_SDC ?= constraints/func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+# floorplan
+# The outline is sized from the placed cell area (standard cells and taps, um2) of a trial placement of the
+# depth-2 netlist, so that cells and macros fill the utilization's share of the core. Band heights (um) are
+# those of a 460 x 271 um core and are scaled together to the height that the outline leaves beside the
+# macro band.
+PLACED_CELL_AREA = 29150
+UTILIZATION = 56
+UTILIZATION_TOLERANCE = 3
+ASPECT_RATIO = 1.7
+MACRO_KEEPOUT = 2
+NORTH_BAND = 14
+MIDDLE_BAND = 32
+SOUTH_BAND = 34
+CORE_MARGIN = 2.16
+
+# placement
+PLACE_DENSITY = 0.70
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS = M4-M7
+
+# scan
+XBAR_CHAINS = 16
+RING_CHAINS = 1
+
+export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
+export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
+export PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
+
+.PHONY: floorplan scan place picture congestion check-floorplan
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan: $(FLOW_DIR)/2_scan.odb
+place: $(FLOW_DIR)/3_place.odb
+picture: $(FLOW_DIR)/layout.png
+congestion: $(FLOW_DIR)/reports/congestion.rpt
+
+# each stage runs in its own session and leaves a checkpoint and a log
+define run_stage
+	@mkdir -p $(FLOW_DIR)
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	if $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1; then \
+	  echo "stage $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -30 $(FLOW_DIR)/$(1).log; echo "stage $(1) failed, see $(FLOW_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/libraries.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/flow.mk
+	$(call run_stage,floorplan)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
+	$(call run_stage,scan)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl flow/stitch.tcl
+	$(call run_stage,place)
+
+$(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/3_place.odb flow/congestion.tcl
+	$(call run_stage,congestion)
+
+# the picture is drawn by the open tool from the placed DEF
+# A script error leaves the window open instead of ending the session, hence the time limit, and a failed
+# image write is only a warning, hence the test for the file.
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  && test -s $@ || (tail -20 $(FLOW_DIR)/picture.log; echo "no picture written"; exit 1)
+
+# the check is seen to fail on a bad floorplan in every one of its parts
+check-floorplan: $(FLOW_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/flow.mk
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings tests/cases/floorplan_bad.mk \
+	  --expect-fail utilization,macros,keepouts,pins,chains,layers

@@ -1,0 +1,40 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M6 runs east-west over the reorder columns, where it is the only free horizontal signal layer, so its
+# straps stand 10.8 um apart and take under 4% of its tracks. M8 and M9 carry no signals and form the mesh
+# that the bumps feed.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 21.6 -offset 5.4 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 8.1
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 10.8
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts of a default array stand 34 nm apart, against the 45 nm that the rules want
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 cuts likewise need a wider pitch than the default array gives
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# memories
+# The macros have their supply rails on M4 across their full width, so M5 straps over each macro pick them up
+# and reach the core grid's M6.
+define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo 0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -pitch 5.4 -offset 1.35 -snap_to_grid
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+# M8 and M9 have no resistance in the platform's values, which drop analysis refuses
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
