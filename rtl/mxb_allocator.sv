@@ -9,27 +9,15 @@ module mxb_allocator #(
   input  logic [7:0][2:0] open_write_beats,
   input  logic [7:0]      credit_pulse,
   output logic [7:0]      issue_valid,
-  output logic [7:0][2:0] issue_chan,
+  output logic [7:0][7:0] issue_hot,
   output logic [7:0]      xbar_valid,
   output logic [7:0][2:0] xbar_port,
   output logic [7:0]      alloc_port_busy,
-  output logic [3:0]      alloc_pair_busy,
-  output logic [2:0]      rsp_priority
+  output logic [3:0]      alloc_pair_busy
 );
 
   localparam int SPACE_MAX = DEPTH + 15;
   localparam int SPACE_W = $clog2(SPACE_MAX + 2);
-
-  function automatic logic [7:0] lowest_set(input logic [7:0] bits);
-    logic [7:0] seen;
-    logic [7:0] pick;
-    seen = '0;
-    for (int i = 1; i < 8; i++) begin
-      seen[i] = seen[i-1] | bits[i-1];
-    end
-    pick = bits & ~seen;
-    return pick;
-  endfunction
 
   // bits strictly above the one-hot position, the next round-robin start
   function automatic logic [7:0] above(input logic [7:0] onehot);
@@ -41,11 +29,24 @@ module mxb_allocator #(
     return mask;
   endfunction
 
-  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [7:0] start);
-    logic [7:0] masked;
+  // round-robin order as a matrix: row j holds the positions served before j, those from the start
+  // upwards and then those below it
+  function automatic logic [7:0][7:0] ahead_of(input logic [7:0] start);
+    logic [7:0][7:0] ahead;
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        ahead[j][i] = (start[i] & ~start[j]) | (start[i] == start[j] && i < j);
+      end
+    end
+    return ahead;
+  endfunction
+
+  // a requester wins when nobody ahead of it asks, so the pick is two gates deep
+  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [7:0][7:0] ahead);
     logic [7:0] pick;
-    masked = request & start;
-    pick = lowest_set(masked) | (lowest_set(request) & {8{~|masked}});
+    for (int j = 0; j < 8; j++) begin
+      pick[j] = request[j] & ~|(request & ahead[j]);
+    end
     return pick;
   endfunction
 
@@ -63,7 +64,7 @@ module mxb_allocator #(
   logic [7:0][7:1]         accept_start;
 
   // state
-  logic [7:0][7:0]         issue_hot;
+  logic [7:0][7:0]         issue_mask;
   logic [7:0]              port_locked;
   logic [7:0][7:0]         lock_chan;
   logic [7:0][1:0]         beats_sent;
@@ -77,6 +78,9 @@ module mxb_allocator #(
   logic [7:0][2:0]         stage1_port;
 
   // match
+  logic [7:0][7:0] eligible;
+  logic [7:0][7:0][7:0] grant_ahead;
+  logic [7:0][7:0][7:0] accept_ahead;
   logic [7:0][7:0] request;
   logic [7:0][7:0] request_by_chan;
   logic [7:0][7:0] grant;
@@ -86,6 +90,7 @@ module mxb_allocator #(
   logic [7:0][7:0] grant_above;
   logic [7:0][7:0] accept_above;
   logic [7:0]      accepted_write;
+  logic [7:0]      port_granted;
   logic [7:0]      beat_ready;
   logic [7:0]      data_issue;
   logic [7:0]      last_beat;
@@ -96,17 +101,33 @@ module mxb_allocator #(
   logic [7:0]      chan_lock_set;
   logic [7:0]      chan_lock_clear;
   logic [7:0][SPACE_W-1:0] space_plus;
+  logic [7:0][SPACE_W-1:0] space_less;
+  logic [7:0]      nonzero_keep;
+  logic [7:0]      nonzero_less;
+
+  // everything but the port summaries comes from registers here, ahead of the match
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int c = 0; c < 8; c++) begin
+        eligible[p][c] = ~issue_mask[p][c] & ~port_locked[p] & ~chan_locked[c] & space_nonzero[c];
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      grant_ahead[i] = ahead_of({grant_start[i], 1'b0});
+      accept_ahead[i] = ahead_of({accept_start[i], 1'b0});
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int c = 0; c < 8; c++) begin
-        request[p][c] = voq_valid[p][c] & ~issue_hot[p][c] & ~port_locked[p] & ~chan_locked[c] & space_nonzero[c];
+        request[p][c] = voq_valid[p][c] & eligible[p][c];
         request_by_chan[c][p] = request[p][c];
       end
     end
 
     for (int c = 0; c < 8; c++) begin
-      grant[c] = round_robin(request_by_chan[c], {grant_start[c], 1'b0});
+      grant[c] = round_robin(request_by_chan[c], grant_ahead[c]);
     end
 
     for (int p = 0; p < 8; p++) begin
@@ -115,9 +136,11 @@ module mxb_allocator #(
       end
     end
 
+    // a port with any grant accepts one, so its issue does not wait for the accept pick
     for (int p = 0; p < 8; p++) begin
-      accept[p] = round_robin(grant_by_port[p], {accept_start[p], 1'b0});
+      accept[p] = round_robin(grant_by_port[p], accept_ahead[p]);
       accepted_write[p] = |(accept[p] & voq_write[p]);
+      port_granted[p] = |grant_by_port[p];
     end
 
     for (int i = 0; i < 8; i++) begin
@@ -140,7 +163,7 @@ module mxb_allocator #(
       data_issue[p] = port_locked[p] & beat_ready[p] & |(lock_chan[p] & space_nonzero);
       last_beat[p] = data_issue[p] & (beats_sent[p] == 2'd3);
       issue_next[p] = accept[p] | (lock_chan[p] & {8{data_issue[p]}});
-      issue_valid_next[p] = |issue_next[p];
+      issue_valid_next[p] = port_granted[p] | data_issue[p];
     end
 
     for (int c = 0; c < 8; c++) begin
@@ -156,18 +179,17 @@ module mxb_allocator #(
   end
 
   // issue registers
+  // the port regions get their own copy of the one-hot issue, so that the mask stays next to the match
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_hot <= '0;
+      issue_mask <= '0;
       issue_valid <= '0;
-      issue_chan <= '0;
+      issue_hot <= '0;
       alloc_port_busy <= '0;
     end else begin
-      issue_hot <= issue_next;
+      issue_mask <= issue_next;
       issue_valid <= issue_valid_next;
-      for (int p = 0; p < 8; p++) begin
-        issue_chan[p] <= encode(issue_next[p]);
-      end
+      issue_hot <= issue_next;
       alloc_port_busy <= issue_valid_next | issue_valid;
     end
   end
@@ -184,7 +206,7 @@ module mxb_allocator #(
         end
       end
       for (int p = 0; p < 8; p++) begin
-        if (|accept[p]) begin
+        if (port_granted[p]) begin
           accept_start[p] <= accept_above[p][7:1];
         end
       end
@@ -222,10 +244,13 @@ module mxb_allocator #(
     end
   end
 
-  // channel queue space
+  // channel queue space, both next values made before the match picks one
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      space_plus[c] = space[c] + SPACE_W'(credit_pulse[c]);
+      space_plus[c] = credit_pulse[c] ? space[c] + SPACE_W'(1) : space[c];
+      space_less[c] = credit_pulse[c] ? space[c] : space[c] - SPACE_W'(1);
+      nonzero_keep[c] = credit_pulse[c] | space_nonzero[c];
+      nonzero_less[c] = credit_pulse[c] ? space_nonzero[c] : space[c] >= SPACE_W'(2);
     end
   end
 
@@ -238,11 +263,11 @@ module mxb_allocator #(
     end else begin
       for (int c = 0; c < 8; c++) begin
         if (chan_issue[c]) begin
-          space[c] <= space_plus[c] - SPACE_W'(1);
-          space_nonzero[c] <= space_plus[c] >= SPACE_W'(2);
+          space[c] <= space_less[c];
+          space_nonzero[c] <= nonzero_less[c];
         end else begin
           space[c] <= space_plus[c];
-          space_nonzero[c] <= space_plus[c] != '0;
+          space_nonzero[c] <= nonzero_keep[c];
         end
       end
     end
@@ -270,15 +295,6 @@ module mxb_allocator #(
       for (int q = 0; q < 4; q++) begin
         alloc_pair_busy[q] <= |{chan_issue[2*q+:2], stage0_valid[2*q+:2], stage1_valid[2*q+:2]};
       end
-    end
-  end
-
-  // response lane priority
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rsp_priority <= '0;
-    end else begin
-      rsp_priority <= rsp_priority + 3'd1;
     end
   end
 

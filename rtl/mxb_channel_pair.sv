@@ -2,6 +2,7 @@ module mxb_channel_pair #(
   parameter int PAIR = 0,
   parameter int DEPTH = 9
 ) (
+  input  logic              clk_free,
   input  logic              clk,
   input  logic              rst,
   input  logic [1:0]        xbar_valid,
@@ -21,19 +22,29 @@ module mxb_channel_pair #(
   input  logic [7:0]        all_head_valid,
   input  logic [7:0][2:0]   all_head_port,
   input  logic [7:0][6:0]   all_head_tag,
-  input  logic [2:0]        rsp_priority,
   output logic [1:0]        rsp_head_valid,
   output logic [1:0][2:0]   rsp_head_port,
   output logic [1:0][6:0]   rsp_head_tag,
   output logic [1:0]        rsp_head_beat,
   output logic [1:0]        rsp_head_write,
   output logic [1:0][255:0] rsp_head_data,
+  output logic [1:0][15:0]  rsp_head_lane,
   output logic              pair_busy,
   output logic [7:0]        rsp_for_port
 );
 
   logic [1:0]      queue_nonempty;
   logic [1:0][7:0] for_port;
+  logic [2:0]      rsp_priority;
+
+  // lane priority, one copy per region on the free clock; every copy resets and counts alike
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      rsp_priority <= '0;
+    end else begin
+      rsp_priority <= rsp_priority + 3'd1;
+    end
+  end
 
   for (genvar k = 0; k < 2; k++) begin : gen_channel
     mxb_channel_request_queue #(
@@ -73,6 +84,7 @@ module mxb_channel_pair #(
       .head_beat      (rsp_head_beat[k]),
       .head_write     (rsp_head_write[k]),
       .head_data      (rsp_head_data[k]),
+      .head_lane      (rsp_head_lane[k]),
       .for_port       (for_port[k])
     );
   end

@@ -20,6 +20,7 @@ module mxb_channel_response_ingress #(
   output logic            head_beat,
   output logic            head_write,
   output logic [255:0]    head_data,
+  output logic [15:0]     head_lane,
   output logic [7:0]      for_port
 );
 
@@ -29,9 +30,8 @@ module mxb_channel_response_ingress #(
   logic         spare_beat;
   logic         spare_write;
   logic [255:0] spare_data;
-  logic [7:0]   head_port_hot;
-  logic [7:0]   spare_port_hot;
-  logic [7:0]   input_port_hot;
+  logic [15:0]  spare_lane;
+  logic [15:0]  input_lane;
   logic         push;
   logic         pop;
   logic         head_valid_next;
@@ -56,7 +56,8 @@ module mxb_channel_response_ingress #(
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      input_port_hot[p] = chan_rsp_port == 3'(p);
+      input_lane[2 * p] = chan_rsp_port == 3'(p) && !chan_rsp_tag[0];
+      input_lane[2 * p + 1] = chan_rsp_port == 3'(p) && chan_rsp_tag[0];
     end
   end
 
@@ -71,28 +72,30 @@ module mxb_channel_response_ingress #(
   end
 
   // two entries: head and spare
+  // the lane of each entry is kept one-hot by port and tag parity, zero while the entry is empty, so that
+  // every response lane reads its request as one registered bit
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      head_port_hot <= '0;
-      spare_port_hot <= '0;
+      head_lane <= '0;
+      spare_lane <= '0;
       chan_rsp_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
       chan_rsp_ready <= ~(head_valid_next & spare_valid_next);
       if (pop && spare_valid) begin
-        head_port_hot <= spare_port_hot;
+        head_lane <= spare_lane;
       end else if ((pop || !head_valid) && push) begin
-        head_port_hot <= input_port_hot;
+        head_lane <= input_lane;
       end else if (pop) begin
-        head_port_hot <= '0;
+        head_lane <= '0;
       end
       if (spare_valid_next && (!spare_valid || pop)) begin
-        spare_port_hot <= input_port_hot;
+        spare_lane <= input_lane;
       end else if (!spare_valid_next) begin
-        spare_port_hot <= '0;
+        spare_lane <= '0;
       end
     end
   end
@@ -103,13 +106,11 @@ module mxb_channel_response_ingress #(
       head_tag <= spare_tag;
       head_beat <= spare_beat;
       head_write <= spare_write;
-      head_data <= spare_data;
     end else if ((pop || !head_valid) && push) begin
       head_port <= chan_rsp_port;
       head_tag <= chan_rsp_tag;
       head_beat <= chan_rsp_beat;
       head_write <= chan_rsp_write;
-      head_data <= chan_rsp_data;
     end
   end
 
@@ -119,11 +120,30 @@ module mxb_channel_response_ingress #(
       spare_tag <= chan_rsp_tag;
       spare_beat <= chan_rsp_beat;
       spare_write <= chan_rsp_write;
+    end
+  end
+
+  // data entries load whenever their slot is free, so the late chan_rsp_valid stays off the wide enables;
+  // an entry loaded without a push is left invalid and never read
+  always_ff @(posedge clk) begin
+    if (pop && spare_valid) begin
+      head_data <= spare_data;
+    end else if (pop || !head_valid) begin
+      head_data <= chan_rsp_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_valid && (spare_valid ? pop : !pop)) begin
       spare_data <= chan_rsp_data;
     end
   end
 
-  assign for_port = head_port_hot | spare_port_hot;
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for_port[p] = |{head_lane[2 * p +: 2], spare_lane[2 * p +: 2]};
+    end
+  end
 
   // checks, armed by the first reset so that a random start state does not trip them
   logic checks_armed = 1'b0;
@@ -136,6 +156,6 @@ module mxb_channel_response_ingress #(
 
   assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || (!(push && head_valid && spare_valid && !pop)));
   assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || (!(spare_valid && !head_valid)));
-  assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || (head_valid == |head_port_hot));
+  assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || (head_valid == |head_lane));
 
 endmodule

@@ -39,8 +39,11 @@ module mxb_port_ingress #(
   logic [7:0] tag_count;
   logic [6:0] reserve;
   logic [6:0] free_entries_next;
-  logic [7:0] tag_count_hold;
-  logic [7:0] tag_count_less;
+  logic [7:0] tags_assigned;
+  logic [7:0] tags_freed;
+  logic [7:0] tags_assigned_next;
+  logic tags_hold;
+  logic tags_less;
   logic [2:0] write_chan;
   logic [6:0] next_tag;
   logic [2:0] header_chan;
@@ -52,22 +55,24 @@ module mxb_port_ingress #(
   logic room_three;
   logic room_idle;
   logic room_accept;
+  logic ready_hold;
+  logic ready_taken;
+  logic ready_write;
+  logic ready_beat;
   logic ready_next;
+  logic [2:0] due_taken;
+  logic [2:0] due_write;
+  logic [2:0] due_beat;
 
   assign accept = port_req_valid && port_req_ready;
   assign accept_header = accept && due_beats == 3'd0;
   assign write_due = due_beats != 3'd0;
 
-  always_comb begin
-    due_beats_next = due_beats;
-    if (accept) begin
-      if (due_beats != 3'd0) begin
-        due_beats_next = due_beats - 3'd1;
-      end else if (port_req_data[HDR_WRITE_BIT]) begin
-        due_beats_next = 3'd4;
-      end
-    end
-  end
+  // the late valid and write bit only pick among next states made from registers
+  assign due_taken = write_due ? due_beats - 3'd1 : 3'd0;
+  assign due_write = write_due ? due_beats - 3'd1 : 3'd4;
+  assign due_beat = port_req_data[HDR_WRITE_BIT] ? due_write : due_taken;
+  assign due_beats_next = accept ? due_beat : due_beats;
 
   assign pending_header = ingress_valid && ingress_header;
   assign room_one = free_entries >= 7'd5 && tag_count <= 8'd127;
@@ -75,16 +80,25 @@ module mxb_port_ingress #(
   assign room_three = free_entries >= 7'd15 && tag_count <= 8'd125;
   assign room_idle = pending_header ? room_two : room_one;
   assign room_accept = pending_header ? room_three : room_two;
-  assign ready_next = due_beats_next != 3'd0 || (!hdr_block && (accept_header ? room_accept : room_idle));
+
+  // ready after no beat, after a read header or data beat, and after a write header
+  assign ready_hold = !rst && (write_due || (!hdr_block && room_idle));
+  assign ready_taken = !rst && (write_due ? due_beats > 3'd1 || (!hdr_block && room_idle) : !hdr_block && room_accept);
+  assign ready_write = !rst && (write_due ? ready_taken : 1'b1);
+  assign ready_beat = port_req_data[HDR_WRITE_BIT] ? ready_write : ready_taken;
+  assign ready_next = accept ? ready_beat : ready_hold;
+
+  // reset is folded into the ready candidates, so the flop takes the final select directly
+  always_ff @(posedge clk_free) begin
+    port_req_ready <= ready_next;
+  end
 
   always_ff @(posedge clk_free) begin
     if (rst) begin
-      port_req_ready <= 1'b0;
       due_beats <= '0;
       ingress_valid <= 1'b0;
       ingress_header <= 1'b0;
     end else begin
-      port_req_ready <= ready_next;
       due_beats <= due_beats_next;
       ingress_valid <= accept;
       ingress_header <= accept_header;
@@ -138,28 +152,39 @@ module mxb_port_ingress #(
 
   assign free_entries_next = free_entries - reserve + {6'd0, entry_release};
 
-  // a tag is free once its last beat is taken on the port, and that late pop only picks one of two counts
+  // tags outstanding, counted as tags assigned less tags freed
+  // a tag is free once its last beat is taken on the port; that pop arrives late, so it only steps its own
+  // counter and picks one of two precomputed busy flags
   assign tag_assign = ingress_valid && ingress_header;
-  assign tag_count_hold = tag_count + {7'd0, tag_assign};
-  assign tag_count_less = tag_count_hold - 8'd1;
+  assign tag_count = tags_assigned - tags_freed;
+  assign tags_assigned_next = tags_assigned + {7'd0, tag_assign};
+  assign tags_hold = tags_assigned_next != tags_freed;
+  assign tags_less = tags_assigned_next != tags_freed + 8'd1;
 
-  // busy flags registered from the next counts, to keep the gate enable short
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tags_assigned <= '0;
+      tags_freed <= '0;
+      tags_outstanding <= 1'b0;
+    end else begin
+      tags_assigned <= tags_assigned_next;
+      if (tag_release) begin
+        tags_freed <= tags_freed + 8'd1;
+        tags_outstanding <= tags_less;
+      end else begin
+        tags_outstanding <= tags_hold;
+      end
+    end
+  end
+
+  // busy flag registered from the next count, to keep the gate enable short
   always_ff @(posedge clk) begin
     if (rst) begin
       free_entries <= 7'd64;
-      tag_count <= '0;
       entries_reserved <= 1'b0;
-      tags_outstanding <= 1'b0;
     end else begin
       free_entries <= free_entries_next;
       entries_reserved <= free_entries_next != 7'd64;
-      if (tag_release) begin
-        tag_count <= tag_count_less;
-        tags_outstanding <= tag_count_less != 8'd0;
-      end else begin
-        tag_count <= tag_count_hold;
-        tags_outstanding <= tag_count_hold != 8'd0;
-      end
     end
   end
 

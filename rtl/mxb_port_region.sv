@@ -14,19 +14,17 @@ module mxb_port_region #(
   output logic              port_rsp_last,
   output logic              port_rsp_write,
   input  logic              issue_valid,
-  input  logic [2:0]        issue_chan,
+  input  logic [7:0]        issue_hot,
   output logic [7:0]        voq_valid,
   output logic [7:0]        voq_write,
   output logic [7:0]        voq_complete,
   output logic [2:0]        open_write_beats,
   output logic [127:0]      beat_data,
-  input  logic [7:0]        rsp_head_valid,
-  input  logic [7:0][2:0]   rsp_head_port,
+  input  logic [7:0][1:0]   rsp_head_lane,
   input  logic [7:0][6:0]   rsp_head_tag,
   input  logic [7:0]        rsp_head_beat,
   input  logic [7:0]        rsp_head_write,
   input  logic [7:0][255:0] rsp_head_data,
-  input  logic [2:0]        rsp_priority,
   input  logic [2:0]        cfg_shift,
   input  logic [7:0]        cfg_mask,
   input  logic              hdr_block,
@@ -50,6 +48,8 @@ module mxb_port_region #(
   logic [127:0] buffer_rdata;
 
   // response side
+  logic [2:0] rsp_priority;
+  logic [1:0][7:0] head_lane;
   logic [1:0] lane_valid;
   logic [1:0][6:0] lane_tag;
   logic [1:0] lane_beat;
@@ -102,7 +102,7 @@ module mxb_port_region #(
     .link_header      (link_header),
     .link_write       (link_write),
     .issue_valid      (issue_valid),
-    .issue_chan       (issue_chan),
+    .issue_hot        (issue_hot),
     .read_entry       (read_entry),
     .voq_valid        (voq_valid),
     .voq_write        (voq_write),
@@ -135,12 +135,27 @@ module mxb_port_region #(
     beat_data <= buffer_rdata;
   end
 
+  // lane priority, one copy per region on the free clock; every copy resets and counts alike
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      rsp_priority <= '0;
+    end else begin
+      rsp_priority <= rsp_priority + 3'd1;
+    end
+  end
+
   // response lanes, even and odd tags
-  mxb_response_lane #(.PORT(PORT), .LANE(0)) u_lane0 (
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      head_lane[0][c] = rsp_head_lane[c][0];
+      head_lane[1][c] = rsp_head_lane[c][1];
+    end
+  end
+
+  mxb_response_lane #(.LANE(0)) u_lane0 (
     .clk            (clk),
     .rst            (rst),
-    .rsp_head_valid (rsp_head_valid),
-    .rsp_head_port  (rsp_head_port),
+    .rsp_head_lane  (head_lane[0]),
     .rsp_head_tag   (rsp_head_tag),
     .rsp_head_beat  (rsp_head_beat),
     .rsp_head_write (rsp_head_write),
@@ -153,11 +168,10 @@ module mxb_port_region #(
     .lane_data      (lane_data[0])
   );
 
-  mxb_response_lane #(.PORT(PORT), .LANE(1)) u_lane1 (
+  mxb_response_lane #(.LANE(1)) u_lane1 (
     .clk            (clk),
     .rst            (rst),
-    .rsp_head_valid (rsp_head_valid),
-    .rsp_head_port  (rsp_head_port),
+    .rsp_head_lane  (head_lane[1]),
     .rsp_head_tag   (rsp_head_tag),
     .rsp_head_beat  (rsp_head_beat),
     .rsp_head_write (rsp_head_write),

@@ -26,8 +26,12 @@ module mxb_reorder_queue (
 
   logic pop;
   logic take;
-  logic from_entries;
-  logic to_entries;
+  logic has_stored;
+  logic [1:0] stored_take;
+  logic [1:0] stored_keep;
+  logic [2:0] write_slot_take;
+  logic [2:0] write_slot_keep;
+  logic valid_take;
   logic [255:0] next_data;
   logic [6:0] next_tag;
   logic next_last;
@@ -35,9 +39,8 @@ module mxb_reorder_queue (
 
   assign pop = port_rsp_valid && port_rsp_ready;
   assign take = !port_rsp_valid || pop;
-  assign from_entries = take && stored != 2'd0;
-  assign to_entries = push_valid && !(take && stored == 2'd0);
   assign queue_count = {2'd0, port_rsp_valid} + {1'b0, stored};
+  assign has_stored = stored != 2'd0;
 
   // candidate for the head, chosen before the late ready arrives
   always_comb begin
@@ -45,7 +48,7 @@ module mxb_reorder_queue (
     next_tag = '0;
     next_last = 1'b0;
     next_write = 1'b0;
-    if (stored != 2'd0) begin
+    if (has_stored) begin
       for (int i = 0; i < 3; i++) begin
         next_data = next_data | ({256{read_slot[i]}} & entry_data[i]);
         next_tag = next_tag | ({7{read_slot[i]}} & entry_tag[i]);
@@ -60,6 +63,13 @@ module mxb_reorder_queue (
     end
   end
 
+  // next states with and without a take, so that the late ready only selects
+  assign stored_take = has_stored ? stored - 2'd1 + {1'b0, push_valid} : 2'd0;
+  assign stored_keep = stored + {1'b0, push_valid};
+  assign write_slot_take = push_valid && has_stored ? {write_slot[1:0], write_slot[2]} : write_slot;
+  assign write_slot_keep = push_valid ? {write_slot[1:0], write_slot[2]} : write_slot;
+  assign valid_take = has_stored || push_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       port_rsp_valid <= 1'b0;
@@ -67,7 +77,7 @@ module mxb_reorder_queue (
       port_rsp_last <= 1'b0;
       port_rsp_write <= 1'b0;
     end else if (take) begin
-      port_rsp_valid <= stored != 2'd0 || push_valid;
+      port_rsp_valid <= valid_take;
       port_rsp_tag <= next_tag;
       port_rsp_last <= next_last;
       port_rsp_write <= next_write;
@@ -97,14 +107,15 @@ module mxb_reorder_queue (
       read_slot <= 3'b001;
       write_slot <= 3'b001;
       stored <= '0;
-    end else begin
-      if (from_entries) begin
+    end else if (take) begin
+      if (has_stored) begin
         read_slot <= {read_slot[1:0], read_slot[2]};
       end
-      if (to_entries) begin
-        write_slot <= {write_slot[1:0], write_slot[2]};
-      end
-      stored <= stored + {1'b0, to_entries} - {1'b0, from_entries};
+      write_slot <= write_slot_take;
+      stored <= stored_take;
+    end else begin
+      write_slot <= write_slot_keep;
+      stored <= stored_keep;
     end
   end
 

@@ -8,7 +8,7 @@ module mxb_request_buffer (
   input  logic       link_header,
   input  logic       link_write,
   input  logic       issue_valid,
-  input  logic [2:0] issue_chan,
+  input  logic [7:0] issue_hot,
   output logic [5:0] read_entry,
   output logic [7:0] voq_valid,
   output logic [7:0] voq_write,
@@ -96,12 +96,14 @@ module mxb_request_buffer (
 
   // issue side
   always_comb begin
+    read_entry = '0;
+    pop_second = '0;
     for (int c = 0; c < 8; c++) begin
-      pop[c] = issue_valid && issue_chan == 3'(c);
+      pop[c] = issue_hot[c];
       push[c] = link_valid && link_chan == 3'(c);
+      read_entry = read_entry | ({6{issue_hot[c]}} & head[c]);
+      pop_second = pop_second | ({6{issue_hot[c]}} & second[c]);
     end
-    read_entry = head[issue_chan];
-    pop_second = second[issue_chan];
     third = next_entry[pop_second];
     third_write = next_write[pop_second];
   end
@@ -269,8 +271,18 @@ module mxb_request_buffer (
 
   allocate_within_buffer: assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || (!alloc || free_map != '0))
     else $error("request buffer allocates beyond its 64 entries");
-  pop_nonempty_voq: assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || (!issue_valid || count[issue_chan] != 7'd0))
+  logic [7:0] voq_empty;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      voq_empty[c] = count[c] == 7'd0;
+    end
+  end
+
+  pop_nonempty_voq: assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || ((issue_hot & voq_empty) == 8'd0))
     else $error("issue from an empty voq");
+  issue_one_voq: assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || ($onehot0(issue_hot) && issue_valid == (issue_hot != 8'd0)))
+    else $error("issue names no voq or several");
   free_entry_once: assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || (!issue_valid || !free_map[read_entry]))
     else $error("issued entry is already free");
   header_after_write: assert property (@(posedge clk) rst !== 1'b0 || !checks_armed || (!(link_valid && link_header) || open_write_beats == 3'd4))

@@ -1,11 +1,9 @@
 module mxb_response_lane #(
-  parameter int PORT = 0,
   parameter int LANE = 0
 ) (
   input  logic                clk,
   input  logic                rst,
-  input  logic [7:0]          rsp_head_valid,
-  input  logic [7:0][2:0]     rsp_head_port,
+  input  logic [7:0]          rsp_head_lane,
   input  logic [7:0][6:0]     rsp_head_tag,
   input  logic [7:0]          rsp_head_beat,
   input  logic [7:0]          rsp_head_write,
@@ -20,8 +18,7 @@ module mxb_response_lane #(
 
   logic [7:0] request;
   logic [7:0] upper;
-  logic [7:0] upper_request;
-  logic [7:0] pick_from;
+  logic [7:0][7:0] ahead;
   logic [7:0] grant;
   logic [6:1] grant_tag;
   logic [6:1] tag_upper;
@@ -30,17 +27,22 @@ module mxb_response_lane #(
   logic [255:0] grant_data;
 
   // channels whose head is for this port and lane
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      request[c] = rsp_head_valid[c] && rsp_head_port[c] == PORT[2:0] && rsp_head_tag[c][0] == LANE[0];
-      upper[c] = c >= rsp_priority;
-    end
-  end
+  assign request = rsp_head_lane;
 
   // first requester from rsp_priority upwards, wrapping
-  assign upper_request = request & upper;
-  assign pick_from = upper_request != 8'd0 ? upper_request : request;
-  assign grant = pick_from & (~pick_from + 8'd1);
+  // the order is a matrix made from the priority alone (row j: channels served before j), so a channel
+  // wins when no channel ahead of it asks
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      upper[c] = c >= rsp_priority;
+    end
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        ahead[j][i] = (upper[i] & ~upper[j]) | (upper[i] == upper[j] && i < j);
+      end
+      grant[j] = request[j] & ~|(request & ahead[j]);
+    end
+  end
 
   always_comb begin
     grant_tag = '0;

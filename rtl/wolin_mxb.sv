@@ -52,12 +52,11 @@ module wolin_mxb #(
 
   // allocator
   logic [7:0]        issue_valid;
-  logic [7:0][2:0]   issue_chan;
+  logic [7:0][7:0]   issue_hot;
   logic [7:0]        xbar_valid;
   logic [7:0][2:0]   xbar_port;
   logic [7:0]        alloc_port_busy;
   logic [3:0]        alloc_pair_busy;
-  logic [2:0]        rsp_priority;
 
   // channel pairs
   logic [7:0]        credit_pulse;
@@ -67,6 +66,8 @@ module wolin_mxb #(
   logic [7:0]        rsp_head_beat;
   logic [7:0]        rsp_head_write;
   logic [7:0][255:0] rsp_head_data;
+  logic [7:0][15:0]  rsp_head_lane;
+  logic [7:0][7:0][1:0] port_head_lane;
   logic [3:0]        pair_busy;
   logic [3:0][7:0]   rsp_for_port;
 
@@ -113,12 +114,11 @@ module wolin_mxb #(
     .open_write_beats (open_write_beats),
     .credit_pulse     (credit_pulse),
     .issue_valid      (issue_valid),
-    .issue_chan       (issue_chan),
+    .issue_hot        (issue_hot),
     .xbar_valid       (xbar_valid),
     .xbar_port        (xbar_port),
     .alloc_port_busy  (alloc_port_busy),
-    .alloc_pair_busy  (alloc_pair_busy),
-    .rsp_priority     (rsp_priority)
+    .alloc_pair_busy  (alloc_pair_busy)
   );
 
   mxb_config u_config (
@@ -149,6 +149,15 @@ module wolin_mxb #(
     .xfer_mask      (xfer_mask)
   );
 
+  // each port sees its own two lane bits of every channel head
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int c = 0; c < 8; c++) begin
+        port_head_lane[p][c] = rsp_head_lane[c][2 * p +: 2];
+      end
+    end
+  end
+
   mxb_port_region #(
     .PORT(0)
   ) u_port0 (
@@ -165,19 +174,17 @@ module wolin_mxb #(
     .port_rsp_last    (port_rsp_last[0]),
     .port_rsp_write   (port_rsp_write[0]),
     .issue_valid      (issue_valid[0]),
-    .issue_chan       (issue_chan[0]),
+    .issue_hot        (issue_hot[0]),
     .voq_valid        (voq_valid[0]),
     .voq_write        (voq_write[0]),
     .voq_complete     (voq_complete[0]),
     .open_write_beats (open_write_beats[0]),
     .beat_data        (beat_data[0]),
-    .rsp_head_valid   (rsp_head_valid),
-    .rsp_head_port    (rsp_head_port),
+    .rsp_head_lane    (port_head_lane[0]),
     .rsp_head_tag     (rsp_head_tag),
     .rsp_head_beat    (rsp_head_beat),
     .rsp_head_write   (rsp_head_write),
     .rsp_head_data    (rsp_head_data),
-    .rsp_priority     (rsp_priority),
     .cfg_shift        (cfg_shift),
     .cfg_mask         (cfg_mask),
     .hdr_block        (hdr_block),
@@ -201,19 +208,17 @@ module wolin_mxb #(
     .port_rsp_last    (port_rsp_last[1]),
     .port_rsp_write   (port_rsp_write[1]),
     .issue_valid      (issue_valid[1]),
-    .issue_chan       (issue_chan[1]),
+    .issue_hot        (issue_hot[1]),
     .voq_valid        (voq_valid[1]),
     .voq_write        (voq_write[1]),
     .voq_complete     (voq_complete[1]),
     .open_write_beats (open_write_beats[1]),
     .beat_data        (beat_data[1]),
-    .rsp_head_valid   (rsp_head_valid),
-    .rsp_head_port    (rsp_head_port),
+    .rsp_head_lane    (port_head_lane[1]),
     .rsp_head_tag     (rsp_head_tag),
     .rsp_head_beat    (rsp_head_beat),
     .rsp_head_write   (rsp_head_write),
     .rsp_head_data    (rsp_head_data),
-    .rsp_priority     (rsp_priority),
     .cfg_shift        (cfg_shift),
     .cfg_mask         (cfg_mask),
     .hdr_block        (hdr_block),
@@ -237,19 +242,17 @@ module wolin_mxb #(
     .port_rsp_last    (port_rsp_last[2]),
     .port_rsp_write   (port_rsp_write[2]),
     .issue_valid      (issue_valid[2]),
-    .issue_chan       (issue_chan[2]),
+    .issue_hot        (issue_hot[2]),
     .voq_valid        (voq_valid[2]),
     .voq_write        (voq_write[2]),
     .voq_complete     (voq_complete[2]),
     .open_write_beats (open_write_beats[2]),
     .beat_data        (beat_data[2]),
-    .rsp_head_valid   (rsp_head_valid),
-    .rsp_head_port    (rsp_head_port),
+    .rsp_head_lane    (port_head_lane[2]),
     .rsp_head_tag     (rsp_head_tag),
     .rsp_head_beat    (rsp_head_beat),
     .rsp_head_write   (rsp_head_write),
     .rsp_head_data    (rsp_head_data),
-    .rsp_priority     (rsp_priority),
     .cfg_shift        (cfg_shift),
     .cfg_mask         (cfg_mask),
     .hdr_block        (hdr_block),
@@ -273,19 +276,17 @@ module wolin_mxb #(
     .port_rsp_last    (port_rsp_last[3]),
     .port_rsp_write   (port_rsp_write[3]),
     .issue_valid      (issue_valid[3]),
-    .issue_chan       (issue_chan[3]),
+    .issue_hot        (issue_hot[3]),
     .voq_valid        (voq_valid[3]),
     .voq_write        (voq_write[3]),
     .voq_complete     (voq_complete[3]),
     .open_write_beats (open_write_beats[3]),
     .beat_data        (beat_data[3]),
-    .rsp_head_valid   (rsp_head_valid),
-    .rsp_head_port    (rsp_head_port),
+    .rsp_head_lane    (port_head_lane[3]),
     .rsp_head_tag     (rsp_head_tag),
     .rsp_head_beat    (rsp_head_beat),
     .rsp_head_write   (rsp_head_write),
     .rsp_head_data    (rsp_head_data),
-    .rsp_priority     (rsp_priority),
     .cfg_shift        (cfg_shift),
     .cfg_mask         (cfg_mask),
     .hdr_block        (hdr_block),
@@ -309,19 +310,17 @@ module wolin_mxb #(
     .port_rsp_last    (port_rsp_last[4]),
     .port_rsp_write   (port_rsp_write[4]),
     .issue_valid      (issue_valid[4]),
-    .issue_chan       (issue_chan[4]),
+    .issue_hot        (issue_hot[4]),
     .voq_valid        (voq_valid[4]),
     .voq_write        (voq_write[4]),
     .voq_complete     (voq_complete[4]),
     .open_write_beats (open_write_beats[4]),
     .beat_data        (beat_data[4]),
-    .rsp_head_valid   (rsp_head_valid),
-    .rsp_head_port    (rsp_head_port),
+    .rsp_head_lane    (port_head_lane[4]),
     .rsp_head_tag     (rsp_head_tag),
     .rsp_head_beat    (rsp_head_beat),
     .rsp_head_write   (rsp_head_write),
     .rsp_head_data    (rsp_head_data),
-    .rsp_priority     (rsp_priority),
     .cfg_shift        (cfg_shift),
     .cfg_mask         (cfg_mask),
     .hdr_block        (hdr_block),
@@ -345,19 +344,17 @@ module wolin_mxb #(
     .port_rsp_last    (port_rsp_last[5]),
     .port_rsp_write   (port_rsp_write[5]),
     .issue_valid      (issue_valid[5]),
-    .issue_chan       (issue_chan[5]),
+    .issue_hot        (issue_hot[5]),
     .voq_valid        (voq_valid[5]),
     .voq_write        (voq_write[5]),
     .voq_complete     (voq_complete[5]),
     .open_write_beats (open_write_beats[5]),
     .beat_data        (beat_data[5]),
-    .rsp_head_valid   (rsp_head_valid),
-    .rsp_head_port    (rsp_head_port),
+    .rsp_head_lane    (port_head_lane[5]),
     .rsp_head_tag     (rsp_head_tag),
     .rsp_head_beat    (rsp_head_beat),
     .rsp_head_write   (rsp_head_write),
     .rsp_head_data    (rsp_head_data),
-    .rsp_priority     (rsp_priority),
     .cfg_shift        (cfg_shift),
     .cfg_mask         (cfg_mask),
     .hdr_block        (hdr_block),
@@ -381,19 +378,17 @@ module wolin_mxb #(
     .port_rsp_last    (port_rsp_last[6]),
     .port_rsp_write   (port_rsp_write[6]),
     .issue_valid      (issue_valid[6]),
-    .issue_chan       (issue_chan[6]),
+    .issue_hot        (issue_hot[6]),
     .voq_valid        (voq_valid[6]),
     .voq_write        (voq_write[6]),
     .voq_complete     (voq_complete[6]),
     .open_write_beats (open_write_beats[6]),
     .beat_data        (beat_data[6]),
-    .rsp_head_valid   (rsp_head_valid),
-    .rsp_head_port    (rsp_head_port),
+    .rsp_head_lane    (port_head_lane[6]),
     .rsp_head_tag     (rsp_head_tag),
     .rsp_head_beat    (rsp_head_beat),
     .rsp_head_write   (rsp_head_write),
     .rsp_head_data    (rsp_head_data),
-    .rsp_priority     (rsp_priority),
     .cfg_shift        (cfg_shift),
     .cfg_mask         (cfg_mask),
     .hdr_block        (hdr_block),
@@ -417,19 +412,17 @@ module wolin_mxb #(
     .port_rsp_last    (port_rsp_last[7]),
     .port_rsp_write   (port_rsp_write[7]),
     .issue_valid      (issue_valid[7]),
-    .issue_chan       (issue_chan[7]),
+    .issue_hot        (issue_hot[7]),
     .voq_valid        (voq_valid[7]),
     .voq_write        (voq_write[7]),
     .voq_complete     (voq_complete[7]),
     .open_write_beats (open_write_beats[7]),
     .beat_data        (beat_data[7]),
-    .rsp_head_valid   (rsp_head_valid),
-    .rsp_head_port    (rsp_head_port),
+    .rsp_head_lane    (port_head_lane[7]),
     .rsp_head_tag     (rsp_head_tag),
     .rsp_head_beat    (rsp_head_beat),
     .rsp_head_write   (rsp_head_write),
     .rsp_head_data    (rsp_head_data),
-    .rsp_priority     (rsp_priority),
     .cfg_shift        (cfg_shift),
     .cfg_mask         (cfg_mask),
     .hdr_block        (hdr_block),
@@ -441,6 +434,7 @@ module wolin_mxb #(
     .PAIR(0),
     .DEPTH(CHANNEL_QUEUE_DEPTH)
   ) u_chpair0 (
+    .clk_free        (xbar_clk),
     .clk             (pair_clk[0]),
     .rst             (rst),
     .xbar_valid      (xbar_valid[1:0]),
@@ -460,13 +454,13 @@ module wolin_mxb #(
     .all_head_valid  (rsp_head_valid),
     .all_head_port   (rsp_head_port),
     .all_head_tag    (rsp_head_tag),
-    .rsp_priority    (rsp_priority),
     .rsp_head_valid  (rsp_head_valid[1:0]),
     .rsp_head_port   (rsp_head_port[1:0]),
     .rsp_head_tag    (rsp_head_tag[1:0]),
     .rsp_head_beat   (rsp_head_beat[1:0]),
     .rsp_head_write  (rsp_head_write[1:0]),
     .rsp_head_data   (rsp_head_data[1:0]),
+    .rsp_head_lane   (rsp_head_lane[1:0]),
     .pair_busy       (pair_busy[0]),
     .rsp_for_port    (rsp_for_port[0])
   );
@@ -475,6 +469,7 @@ module wolin_mxb #(
     .PAIR(1),
     .DEPTH(CHANNEL_QUEUE_DEPTH)
   ) u_chpair1 (
+    .clk_free        (xbar_clk),
     .clk             (pair_clk[1]),
     .rst             (rst),
     .xbar_valid      (xbar_valid[3:2]),
@@ -494,13 +489,13 @@ module wolin_mxb #(
     .all_head_valid  (rsp_head_valid),
     .all_head_port   (rsp_head_port),
     .all_head_tag    (rsp_head_tag),
-    .rsp_priority    (rsp_priority),
     .rsp_head_valid  (rsp_head_valid[3:2]),
     .rsp_head_port   (rsp_head_port[3:2]),
     .rsp_head_tag    (rsp_head_tag[3:2]),
     .rsp_head_beat   (rsp_head_beat[3:2]),
     .rsp_head_write  (rsp_head_write[3:2]),
     .rsp_head_data   (rsp_head_data[3:2]),
+    .rsp_head_lane   (rsp_head_lane[3:2]),
     .pair_busy       (pair_busy[1]),
     .rsp_for_port    (rsp_for_port[1])
   );
@@ -509,6 +504,7 @@ module wolin_mxb #(
     .PAIR(2),
     .DEPTH(CHANNEL_QUEUE_DEPTH)
   ) u_chpair2 (
+    .clk_free        (xbar_clk),
     .clk             (pair_clk[2]),
     .rst             (rst),
     .xbar_valid      (xbar_valid[5:4]),
@@ -528,13 +524,13 @@ module wolin_mxb #(
     .all_head_valid  (rsp_head_valid),
     .all_head_port   (rsp_head_port),
     .all_head_tag    (rsp_head_tag),
-    .rsp_priority    (rsp_priority),
     .rsp_head_valid  (rsp_head_valid[5:4]),
     .rsp_head_port   (rsp_head_port[5:4]),
     .rsp_head_tag    (rsp_head_tag[5:4]),
     .rsp_head_beat   (rsp_head_beat[5:4]),
     .rsp_head_write  (rsp_head_write[5:4]),
     .rsp_head_data   (rsp_head_data[5:4]),
+    .rsp_head_lane   (rsp_head_lane[5:4]),
     .pair_busy       (pair_busy[2]),
     .rsp_for_port    (rsp_for_port[2])
   );
@@ -543,6 +539,7 @@ module wolin_mxb #(
     .PAIR(3),
     .DEPTH(CHANNEL_QUEUE_DEPTH)
   ) u_chpair3 (
+    .clk_free        (xbar_clk),
     .clk             (pair_clk[3]),
     .rst             (rst),
     .xbar_valid      (xbar_valid[7:6]),
@@ -562,13 +559,13 @@ module wolin_mxb #(
     .all_head_valid  (rsp_head_valid),
     .all_head_port   (rsp_head_port),
     .all_head_tag    (rsp_head_tag),
-    .rsp_priority    (rsp_priority),
     .rsp_head_valid  (rsp_head_valid[7:6]),
     .rsp_head_port   (rsp_head_port[7:6]),
     .rsp_head_tag    (rsp_head_tag[7:6]),
     .rsp_head_beat   (rsp_head_beat[7:6]),
     .rsp_head_write  (rsp_head_write[7:6]),
     .rsp_head_data   (rsp_head_data[7:6]),
+    .rsp_head_lane   (rsp_head_lane[7:6]),
     .pair_busy       (pair_busy[3]),
     .rsp_for_port    (rsp_for_port[3])
   );
