@@ -28,16 +28,27 @@ CLOCK_LAYERS = M4-M7
 XBAR_CHAINS = 16
 RING_CHAINS = 1
 
+# clock tree
+TRUNK_LAYERS = M6-M7
+CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+CLOCK_TRUNK_REPEATERS = 2
+CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CLOCK_MAX_SKEW = 25
+CLOCK_MAX_SINK_SLEW = 75
+
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
 export PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
+export TRUNK_LAYERS CLOCK_TRUNK_CELL CLOCK_TRUNK_REPEATERS CLOCK_TAP_CELL CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SINK_SLEW
 
-.PHONY: floorplan scan place picture congestion check-floorplan
+.PHONY: floorplan scan place cts route final picture congestion check-floorplan
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
 place: $(FLOW_DIR)/3_place.odb
-picture: $(FLOW_DIR)/layout.png
+cts: $(FLOW_DIR)/4_cts.odb
+picture: doc/layout.png
 congestion: $(FLOW_DIR)/reports/congestion.rpt
 
 # each stage runs in its own session and leaves a checkpoint and a log
@@ -63,6 +74,9 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl flow/stitch.tcl
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl
+	$(call run_stage,cts)
+
 $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/3_place.odb flow/congestion.tcl
 	$(call run_stage,congestion)
 
@@ -73,6 +87,10 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  && test -s $@ || (tail -20 $(FLOW_DIR)/picture.log; echo "no picture written"; exit 1)
+
+# the README's copy is scaled down (ImageMagick), since the viewer draws no cells at small widths
+doc/layout.png: $(FLOW_DIR)/layout.png
+	convert $< -resize 1000x -colors 64 $@
 
 # the check is seen to fail on a bad floorplan in every one of its parts
 check-floorplan: $(FLOW_DIR)/3_place.def

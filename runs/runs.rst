@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup
+slack at SS in mode func unless the record says otherwise; hold is the
+worst hold slack. Area is the standard cell and macro area that the
+placement reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - 45eadd8
+     - synthesis, depths 9 and 2
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 77,385 / 73,512
+     - `r01 <r01_first_synthesis.rst>`_
+   * - r02
+     - 14f95ce
+     - placement
+     - -83.0
+     - -1.55
+     - +21 (ideal clocks)
+     - not run
+     - not run
+     - 80,992
+     - `r02 <r02_first_placement.rst>`_
