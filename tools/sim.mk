@@ -9,6 +9,10 @@ FOURSTATE_MODELS := $(sort $(wildcard models/*.sv))
 
 .PHONY: fourstate
 
+# scan shift runs of the placed netlist, to which scripts/check_scan.py appends the file list of its bench, the
+# netlist and the models
+SCAN_SIM = $(POPPY) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed 1 --top scan_tb -f
+
 # The kit ships Verilog models for its RVT cells only. The LVT and SLVT cells
 # behave alike, so copies with their names (primitives left out) are made in
 # the build folder for the netlist run.
