@@ -20,10 +20,11 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include tests/tests.mk
+include scripts/checks.mk
 -include model/murphi/murphi.mk
 
 # continuous integration: function checks, the flow as far as it goes, early sign-off and own checks
-ci: ci-function place ci-early check-floorplan eqcheck fourstate
+ci: ci-function place ci-early check-floorplan check-targets check-scan eqcheck fourstate
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function

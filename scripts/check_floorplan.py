@@ -63,7 +63,9 @@ def sections(path):
             if not words:
                 continue
             if section is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+                # statements such as END VIAS carry no ';', so a section starts afresh
                 section = words[0]
+                statement = []
                 continue
             if section and words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
