@@ -39,3 +39,13 @@ placement reports.
      - not run
      - 80,992
      - `r02 <r02_first_placement.rst>`_
+   * - r03
+     - 4ce3240
+     - placement
+     - -19.8
+     - -0.20
+     - +21 (ideal clocks)
+     - not run
+     - not run
+     - 80,982
+     - `r03 <r03_rtl_path_fixes.rst>`_
