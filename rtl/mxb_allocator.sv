@@ -13,7 +13,8 @@ module mxb_allocator #(
   output logic [7:0]      xbar_valid,
   output logic [7:0][2:0] xbar_port,
   output logic [7:0]      alloc_port_busy,
-  output logic [3:0]      alloc_pair_busy
+  output logic [3:0]      alloc_pair_busy,
+  output logic [7:0][5:0] space_count
 );
 
   localparam int SPACE_MAX = DEPTH + 15;
@@ -241,6 +242,13 @@ module mxb_allocator #(
         end
       end
       chan_locked <= (chan_locked & ~chan_lock_clear) | chan_lock_set;
+    end
+  end
+
+  // space counts, read only by the top's checks
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      space_count[c] = 6'(space[c]);
     end
   end
 

@@ -57,6 +57,7 @@ module wolin_mxb #(
   logic [7:0][2:0]   xbar_port;
   logic [7:0]        alloc_port_busy;
   logic [3:0]        alloc_pair_busy;
+  logic [7:0][5:0]   space_count;
 
   // channel pairs
   logic [7:0]        credit_pulse;
@@ -118,7 +119,8 @@ module wolin_mxb #(
     .xbar_valid       (xbar_valid),
     .xbar_port        (xbar_port),
     .alloc_port_busy  (alloc_port_busy),
-    .alloc_pair_busy  (alloc_pair_busy)
+    .alloc_pair_busy  (alloc_pair_busy),
+    .space_count      (space_count)
   );
 
   mxb_config u_config (
@@ -601,6 +603,40 @@ module wolin_mxb #(
   // a pulse or output valid left high behind a closed gate would be seen again every cycle
   for (genvar q = 0; q < 4; q++) begin : gen_pair_hold_check
     assert property (@(posedge xbar_clk) rst !== 1'b0 || !checks_armed || (!(|credit_pulse[2*q+:2] || |chan_req_valid[2*q+:2]) || pair_enable[q]));
+  end
+
+  // Each channel's space count must equal the depth plus the credits seen at the pins less the beats
+  // issued. The credits are counted from the pins, not from the pair's pulse register, so a pulse that
+  // stays high behind a closed gate and is counted again shows here.
+  logic [7:0]      pin_credit_seen;
+  logic [7:0][5:0] expected_space;
+  logic [7:0]      issued_to;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      issued_to[c] = 1'b0;
+      for (int p = 0; p < 8; p++) begin
+        issued_to[c] = issued_to[c] | (issue_valid[p] & issue_hot[p][c]);
+      end
+    end
+  end
+
+  always_ff @(posedge xbar_clk) begin
+    if (rst) begin
+      pin_credit_seen <= '0;
+      for (int c = 0; c < 8; c++) begin
+        expected_space[c] <= 6'(CHANNEL_QUEUE_DEPTH);
+      end
+    end else begin
+      pin_credit_seen <= chan_req_credit;
+      for (int c = 0; c < 8; c++) begin
+        expected_space[c] <= expected_space[c] + 6'(pin_credit_seen[c]) - 6'(issued_to[c]);
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : gen_space_check
+    assert property (@(posedge xbar_clk) rst !== 1'b0 || !checks_armed || (space_count[c] == expected_space[c] - 6'(issued_to[c])));
   end
 
 endmodule
