@@ -49,3 +49,13 @@ placement reports.
      - not run
      - 80,982
      - `r03 <r03_rtl_path_fixes.rst>`_
+   * - r04
+     - 551c2d1
+     - bench, depths 2, 9 and 14
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - `r04 <r04_workload_depths.rst>`_
