@@ -20,6 +20,6 @@ Every depth reaches the 2.4 reads per cycle that the specification asks
 for. The backpressure run at depth 2 withholds credits while writes are part
 way through the channel, and the hotspot run keeps one channel saturated
 with reads from seven ports while the eighth sends writes to it; both pass,
-so a write is served at every depth. The small fall at larger depths is
-the longer queue holding more reads behind the same credits. The whole run
-took 2 minutes 9 seconds at 4 threads.
+so a write is served at every depth. The cause of the small fall at larger
+depths was not looked into. The whole run took 2 minutes 9 seconds at 4
+threads.
