@@ -264,6 +264,7 @@ module wolin_mxb_tb;
   longint chan_next_service[CHANNELS];
   response_t chan_pool[CHANNELS][$];
   bit chan_presenting[CHANNELS];
+  bit chan_rsp_taken[CHANNELS];
   response_t chan_presented[CHANNELS];
   longint chan_beats_received[CHANNELS];
 
@@ -283,7 +284,9 @@ module wolin_mxb_tb;
   bit service_hold[CHANNELS];
   int credit_percent = 100;
   int credit_delay = 0;
+  int chan_credit_delay[CHANNELS];
   bit latency_checks = 0;
+  int turn_limit = 80;
 
   line_addr_t private_lines[PORTS][PRIVATE_LINES];
   line_addr_t shared_lines[SHARED_LINES];
@@ -300,6 +303,9 @@ module wolin_mxb_tb;
   longint first_accept_after_reset = -1;
   longint xbar_release_cycle = 0;
   int response_prior_arrival[PORTS];
+  longint port_headers_accepted[PORTS];
+  longint port_header_cycle[PORTS];
+  longint port_headers_arrived[PORTS];
 
   // configuration bookkeeping
   longint last_header_at = 0;
@@ -487,6 +493,8 @@ module wolin_mxb_tb;
       flight[p][index] = entry;
       port_write_index[p] = index;
       headers_accepted++;
+      port_headers_accepted[p]++;
+      port_header_cycle[p] = cycle;
       last_header_at = cycle;
       if (first_accept_after_reset < 0) begin
         first_accept_after_reset = cycle;
@@ -633,6 +641,7 @@ module wolin_mxb_tb;
     line_last_sequence[key] = index;
     check_request_latency(p, index, 0, c);
     flight[p][index].header_arrived = 1;
+    port_headers_arrived[p]++;
     held.port = p;
     held.index = index;
     held.tag = tag;
@@ -723,6 +732,7 @@ module wolin_mxb_tb;
       chan_credits_owed[c] = CREDIT_ALLOWANCE;
       chan_data_due[c] = 0;
       chan_presenting[c] = 0;
+      chan_rsp_taken[c] = 0;
       chan_next_service[c] = 0;
     end
     line_last_sequence.delete();
@@ -823,6 +833,7 @@ module wolin_mxb_tb;
         response_t response;
         response = chan_presented[c];
         chan_presenting[c] = 0;
+        chan_rsp_taken[c] = 1;
         last_progress = cycle;
         if (!flight[response.port].exists(response.index) ||
             flight[response.port][response.index].response_seen[response.beat]) begin
@@ -880,7 +891,8 @@ module wolin_mxb_tb;
 
     for (int c = 0; c < CHANNELS; c++) begin
       chan_req_credit[c] = 1'b0;
-      if (out_of_reset && xbar_level == 1'b1 && xbar_edges >= 3 + credit_delay && chan_credits_owed[c] > 0 &&
+      if (out_of_reset && xbar_level == 1'b1 && xbar_edges >= 3 + credit_delay + chan_credit_delay[c] &&
+          chan_credits_owed[c] > 0 &&
           !credit_hold[c] && $urandom_range(99) < credit_percent) begin
         chan_req_credit[c] = 1'b1;
         chan_credits_owed[c]--;
@@ -953,6 +965,27 @@ module wolin_mxb_tb;
     end else if (xbar_rst_n && !xbar_models_reset) begin
       if ($isunknown({port_req_ready, port_rsp_valid, chan_req_valid, chan_rsp_ready})) begin
         fail("unknown value on a control output");
+      end
+    end
+
+    // a data beat of an accepted write needs no room, so it is never refused
+    if (xbar_rst_n && !xbar_models_reset && !xbar_held()) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_beat[p] > 0 && port_req_ready[p] !== 1'b1) begin
+          fail($sformatf("port %0d: port_req_ready low while data beat %0d of a write is due", p, port_beat[p]));
+        end
+      end
+    end
+
+    // an empty response ingress takes a beat from the first edge out of reset,
+    // whether or not its controller has returned a credit yet
+    if (xbar_rst_n && xbar_level == 1'b1 && xbar_edges >= 3) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!chan_rsp_taken[c] && chan_rsp_ready[c] !== 1'b1) begin
+          fail($sformatf("channel %0d: chan_rsp_ready is %b at edge %0d after xbar_rst_n rose, with no response taken since",
+                         c, chan_rsp_ready[c], xbar_edges));
+          chan_rsp_taken[c] = 1;
+        end
       end
     end
   end
@@ -1577,6 +1610,7 @@ module wolin_mxb_tb;
         ring_write(ADDR_HASH_MASK, 8'h18);
         wait_cycles(100);
       end
+      delay_first_credits(40);
       pulse_xbar_reset(round == 0 || round == 2 ? 4 : $urandom_range(4, 12));
       wait_ready(400);
       wait_cycles(200);
@@ -1638,6 +1672,13 @@ module wolin_mxb_tb;
     end
   endtask
 
+  // controllers that start returning credits late, as the interface allows
+  task automatic delay_first_credits(int most);
+    for (int c = 0; c < CHANNELS; c++) begin
+      chan_credit_delay[c] = $urandom_range(most);
+    end
+  endtask
+
   // the cycle process asserts the pin at its next negedge
   task automatic pulse_xbar_reset(int length);
     xbar_reset_request = length;
@@ -1682,6 +1723,7 @@ module wolin_mxb_tb;
       set_config($urandom(), $urandom(), 1);
       set_all_generators(round % 2 == 0 ? GEN_MIXED : GEN_READS);
       credit_delay = $urandom_range(3);
+      delay_first_credits(20);
       ring_first_delay = $urandom_range(2);
       wait_cycles($urandom_range(150, 400));
       xbar_length = round < 2 ? 4 : $urandom_range(4, 10);
@@ -1701,6 +1743,7 @@ module wolin_mxb_tb;
       check_applied();
     end
     credit_delay = 0;
+    delay_first_credits(0);
     ring_first_delay = 0;
     credit_probe();
     final_checks();
@@ -1735,6 +1778,7 @@ module wolin_mxb_tb;
       ring_write(ADDR_HASH_MASK, 8'hc3 ^ offset[7:0]);
       ring_write(ADDR_CONTROL, 8'h01);
       wait_cycles(offset);
+      delay_first_credits(12);
       pulse_xbar_reset(4);
       wait_ready(600);
       wait_settled(3000);
@@ -1745,6 +1789,7 @@ module wolin_mxb_tb;
     for (int offset = 0; offset < offsets; offset++) begin
       ring_write(ADDR_HASH_SHIFT, 8'h06);
       ring_write(ADDR_HASH_MASK, 8'h24 ^ offset[7:0]);
+      delay_first_credits(12);
       xbar_reset_request = 4;
       while (xbar_rst_n) begin
         wait_cycles(1);
@@ -1762,6 +1807,105 @@ module wolin_mxb_tb;
     final_checks();
   endtask
 
+  function automatic int outstanding_of(bit selected[PORTS]);
+    int total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (selected[p]) begin
+        total += order[p].outstanding();
+      end
+    end
+    return total;
+  endfunction
+
+  // Two ports keep a channel busy that its controller serves every second
+  // cycle, so a credit comes back on every other cycle and is taken at once.
+  // A single read from each other port must still get its round-robin turn.
+  // It waits at most 3 cycles to reach its VOQ, 14 for the turns of seven
+  // other ports, 28 behind the beats queued at the largest depth and 5 to the
+  // pins, 50 cycles in all, and turn_limit adds a margin to that.
+  task automatic round_robin_turns(int trials);
+    int busy[2];
+    bit waiting[PORTS];
+    bit done[PORTS];
+    longint accepted_before[PORTS];
+    longint arrived_before[PORTS];
+    int left;
+    int waited;
+    int worst;
+    int saved_channel;
+    worst = 0;
+    saved_channel = hot_channel;
+    service_interval = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        hot_channel = c;
+        busy[0] = (c + 1 + pass) % PORTS;
+        busy[1] = (c + 5 + pass) % PORTS;
+        for (int p = 0; p < PORTS; p++) begin
+          waiting[p] = p != busy[0] && p != busy[1];
+        end
+        gen_mode[busy[0]] = GEN_HOT_READS;
+        gen_mode[busy[1]] = GEN_HOT_READS;
+        wait_cycles(80);
+
+        for (int trial = 0; trial < trials; trial++) begin
+          left = 0;
+          for (int p = 0; p < PORTS; p++) begin
+            done[p] = !waiting[p];
+            if (waiting[p]) begin
+              accepted_before[p] = port_headers_accepted[p];
+              arrived_before[p] = port_headers_arrived[p];
+              port_gap[p] = $urandom_range(3);
+              port_queue[p].push_back(new_request(0, steer(random_line_addr(), c)));
+              left++;
+            end
+          end
+          waited = 0;
+          while (left > 0) begin
+            wait_cycles(1);
+            waited++;
+            for (int p = 0; p < PORTS; p++) begin
+              if (done[p]) begin
+                continue;
+              end
+              if (port_headers_arrived[p] > arrived_before[p]) begin
+                if (cycle - port_header_cycle[p] > worst) begin
+                  worst = int'(cycle - port_header_cycle[p]);
+                end
+                done[p] = 1;
+                left--;
+              end else if (port_headers_accepted[p] > accepted_before[p] ? cycle - port_header_cycle[p] > turn_limit :
+                           waited > turn_limit) begin
+                fail($sformatf("port %0d: read %s for %0d cycles while ports %0d and %0d keep channel %0d busy", p,
+                               either(port_headers_accepted[p] > accepted_before[p], "not on the channel", "not taken"),
+                               turn_limit, busy[0], busy[1], c));
+                done[p] = 1;
+                left--;
+              end
+            end
+          end
+
+          // answered and idle again, so that the next read finds the port's gate closed
+          waited = 0;
+          while (waited < 400 && outstanding_of(waiting) > 0) begin
+            wait_cycles(1);
+            waited++;
+          end
+          wait_cycles($urandom_range(4, 9));
+        end
+
+        gen_mode[busy[0]] = GEN_OFF;
+        gen_mode[busy[1]] = GEN_OFF;
+        drain(4000);
+      end
+    end
+    service_interval = 3;
+    hot_channel = saved_channel;
+    $display("hotspot: round-robin turns with a credit every second cycle, worst %0d cycles port to channel (limit %0d)",
+             worst, turn_limit);
+  endtask
+
   task automatic run_hotspot();
     int limit;
     limit = 1500;
@@ -1773,6 +1917,7 @@ module wolin_mxb_tb;
     gen_mode[7] = GEN_HOT_WRITES;
     wait_cycles(3000);
     drain(6000);
+    round_robin_turns(4);
     final_checks();
     $display("hotspot: port 7 completed %0d writes to channel %0d, worst %0d cycles from header to acknowledge",
              writes_completed[7], hot_channel, write_wait_worst);
@@ -1799,6 +1944,9 @@ module wolin_mxb_tb;
       hold_valid[p] = 0;
       tag_reuse_reported[p] = 0;
       response_prior_arrival[p] = 0;
+      port_headers_accepted[p] = 0;
+      port_header_cycle[p] = 0;
+      port_headers_arrived[p] = 0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       stall_percent[c] = 0;
@@ -1807,6 +1955,7 @@ module wolin_mxb_tb;
       service_hold[c] = 0;
       chan_beats_received[c] = 0;
       chan_presenting[c] = 0;
+      chan_credit_delay[c] = 0;
     end
     reset_xbar_models();
 
