@@ -5,9 +5,10 @@ The plan was checked against concrete cases before design work began: area
 and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Each fault
 below was shown with a failing case, and the plan was fixed as stated. The
-last column names the check that covers the fix, with a bench run named by
-its plusargs where it exists. A check that does not exist yet is marked
-planned.
+last column names the checks that cover the fix: bench runs by their
+plusargs, RTL assertions by unit as in the Wolin-MXB specification, section
+Assertions, run records by number, and the project's own checks. Every bench
+run passes on commit ea3c9f5. A check that has not run yet is marked planned.
 
 .. list-table:: Plan review
    :header-rows: 1
@@ -24,18 +25,21 @@ planned.
        block at 2.0 reads per cycle instead of 2.4.
      - High
      - Four-entry output queue. The drain issues only while free entries
-       exceed reads in flight.
-     - ``test=workload``, figure ``bench_reads_per_cycle`` (not yet
-       measured). A run with ``port_rsp_ready`` toggling every cycle that
-       loses no beat (planned).
+       exceed reads in flight. With the read data register behind the
+       macros removed, at most one read is in flight.
+     - ``test=workload``, 2.611 reads per cycle at depth 2, and 2.597 and
+       2.580 at depths 9 and 14 (r04). ``test=backpressure``, with
+       ``port_rsp_ready`` held low and toggled every cycle under saturating
+       reads. Output queue assertion against overflow.
    * - R2
      - A write that joins its VOQ only after its last data beat reaches the
        channel pins after 12 to 13 cycles, against a limit of 9.
      - High
      - A write links into its VOQ at its header. A data beat not yet in the
        buffer holds the write lock for a cycle.
-     - Latency assertion on every beat of a write (planned). Murphi pipeline
-       model (planned).
+     - ``test=latency``, which checks every beat of back-to-back writes from
+       every port against 9 cycles (worst 8 on commit ea3c9f5). Murphi
+       pipeline model (planned).
    * - R3
      - In an idle block a single read crosses into a pair region whose raw
        inputs are low and whose gate is closed, and its response reaches a
@@ -43,8 +47,9 @@ planned.
      - High
      - Enables include registered terms for beats in flight towards a region,
        for tags outstanding and for response beats waiting for a port.
-     - Assertion of every region's enable against every entering beat, and an
-       idle-then-single-read run (both planned).
+     - Top-level assertions of every region's enable against every entering
+       beat, in every bench run. ``test=latency``, which sends single reads
+       and writes into an idle block.
    * - R4
      - Eight response buses of 266 wires cross every vertical cut on M6, the
        only horizontal layer over the macros. Two bank rows give 1,462 tracks
@@ -54,7 +59,7 @@ planned.
        lane multiplexers at mid-height, wide M6 strap pitch over the columns,
        and a track-demand table kept from global route.
      - Global route without overflow, with the layer usage at the centre cut
-       in its run record (planned).
+       in its run record (planned, not yet recorded).
    * - R5
      - With synchronous reset, a region whose busy flops power up at 0 keeps
        its gate closed through reset and is never reset. A credit counter that
@@ -63,8 +68,10 @@ planned.
      - High
      - The synchronized reset holds every gate open during reset and for the
        cycle after.
-     - Four-state simulation after reset on the RTL and the synthesized
-       netlist, and a reset from a random start state (both planned).
+     - Four-state runs of the RTL and the synthesized netlist after reset
+       (``make fourstate``, in CI). ``test=reset_both``, from a random start
+       state with both resets at minimum length. ``test=reset_xbar``, with
+       resets of 4 cycles in traffic.
    * - R6
      - A hash change requested while a write is part-way in drops
        ``port_req_ready`` on every port. The write's data beats cannot enter,
@@ -72,7 +79,9 @@ planned.
      - High
      - A pending change refuses only new headers, and applies once no write
        is part-way in and every tag is free.
-     - A hash change while writes are in flight (planned).
+     - ``test=ring``, with a change that arrives while a write is part way
+       into the ingress, changes with and without traffic, and a held
+       response that keeps a change pending.
    * - R7
      - At depth 2 a write locked for four cycles sends its third beat into a
        full queue while credits are out. Requiring five free entries instead
@@ -81,8 +90,10 @@ planned.
      - A space count per channel of depth plus credits received less beats
        sent, with each beat sent at a space of one. The write grant rule is
        changed again by case 1 below.
-     - Murphi pipeline model (planned). A run at depth 2 with credits
-       withheld in mid-write (planned).
+     - ``test=backpressure``, with credits withheld while writes are part
+       way through a channel, at depths 2, 9 and 14 (r04). Channel request
+       queue assertion against a write when full, allocator assertion
+       against an issue without space. Murphi pipeline model (planned).
    * - R8
      - The credit and ring links have no ready. A credit pulse or ring byte
        in the cycles while the reset synchronizer still holds the logic in
@@ -90,7 +101,11 @@ planned.
      - High
      - The first credit pulse and the first ring byte come no sooner than the
        fourth edge of their clock after their reset rises.
-     - A run that sends both at exactly the earliest allowed edge (planned).
+     - Every bench run, whose channel controllers send the first credit
+       pulse and whose ring master sends the first byte at exactly the
+       fourth edge. ``test=reset_xbar`` probes the credits after each
+       reset, and ``test=reset_ring`` reads a register at the first allowed
+       edge.
    * - R9
      - After a crossbar reset alone the applied configuration returns to its
        default while the ring registers keep the programmed mask. Traffic goes
@@ -99,7 +114,10 @@ planned.
      - After its reset the crossbar loads the configuration from the ring
        registers before raising ``port_req_ready``. A ring reset alone applies
        the defaults as a normal change.
-     - Each reset alone with a non-default configuration (planned).
+     - ``test=reset_xbar``, with a non-default hash and once after
+       ``HASH_SHIFT`` and ``HASH_MASK`` were written without a change
+       request. ``test=reset_ring`` and ``test=reset_sweep``, with ring
+       resets in traffic and during the load.
    * - R10
      - ``port_req_valid`` at 450 ps cannot reach a port gate in time. With the
        gate's own delay and 5% OCV about 159 ps are left for the wire and the
@@ -107,8 +125,11 @@ planned.
      - Medium
      - The port ingress register is ungated, and the port enable comes from
        flops.
-     - Gating setup slack at both corners in sign-off, and a gated share of
-       at least 85% (planned).
+     - Gated share by the project's target check
+       (``scripts/check_targets.py``), 95.4% against at least 85% on a
+       placement of the RTL before commit 2ba1d39, not yet run on r03.
+       Gate enable slack at both corners in the clock report (planned, no
+       clock tree yet).
    * - R11
      - With 5% OCV on about 200 ps of unshared tree, a 40 ps skew target
        becomes 60 ps, and the tap delay was taken as 60 ps instead of 66 to
@@ -116,15 +137,18 @@ planned.
      - Medium
      - Skew target of 30 ps without derate. Tap delay from the trunk rate,
        325 ps of insertion in all.
-     - Per-region clock report at both corners (planned).
+     - Per-region clock report (``scripts/clock_report.tcl``) at both
+       corners (planned, not yet run, since no clock tree exists).
    * - R12
      - A 187 um macro band is shorter than a 187.2 um column, and abutted
        columns leave no room for the keep-outs that the floorplan check holds.
      - Medium
-     - Macro band of 191.2 um with 2 um round each column, logic channel of
-       44.5 um, core of about 460 x 271 um.
-     - Floorplan check of keep-outs and orientation, seen to fail once on a
-       bad input (planned).
+     - Macro band of 191.2 um with 2 um round each column. The logic channel
+       and the core follow from the cell area, now 54.76 um and
+       501.07 x 294.84 um (r02).
+     - Floorplan check (``scripts/check_floorplan.py``) of utilization,
+       macros, keep-outs, pins, chains and layers on the placed design, in
+       CI. It fails on its bad input in each of its six parts.
 
 Points noted without a failing case:
 
@@ -169,8 +193,9 @@ plan as it then stood.
      - High
      - A write is granted at a space of one, like a read. Each of its data
        beats waits for a space of one while the write holds its channel.
-     - A run with one saturated channel and a write from one port, and the
-       Murphi pipeline model (both planned).
+     - ``test=hotspot``, in which ports 0 to 6 saturate channel 3 with reads
+       while port 7 writes to it, at depths 2, 9 and 14 (r04). Murphi
+       pipeline model (planned).
    * - 2
      - The last credit pulse of an idle channel is registered in the pair
        region, and the gate closes with the register still high. The ungated
@@ -180,8 +205,12 @@ plan as it then stood.
      - High
      - Each pair enable includes its registered credit pulses and its output
        valid registers, so the gate stays open until they clear.
-     - Assertion that each space count equals depth plus credits received
-       less beats sent, and an idle-after-last-credit run (both planned).
+     - Top-level assertion that each space count equals the depth plus the
+       credits seen at the pins less the beats issued, which failed in all
+       eleven bench runs with the credit pulse term taken out of the pair
+       enable (commit b6a4787). Top-level assertion that a registered credit
+       pulse or output valid finds its pair enable high. ``test=latency``,
+       which leaves every channel idle after its last credit.
    * - 3
      - The clock arrival that the port delays refer to was not defined. If
        integration aligns the neighbours' registers with the clock pin, each
@@ -194,4 +223,4 @@ plan as it then stood.
        each corner.
      - Wolin-MXB integration notes, section Clock arrival. Both modes'
        constraints count the port delays from the mean arrival. Sign-off
-       port budgets at both corners (planned).
+       port budgets at both corners (planned, not yet run).

@@ -2,18 +2,20 @@ Wolin-MXB integration notes
 ===========================
 
 Wolin-MXB is placed between the GPU's crossbar channel and the pseudo-channel
-controllers of one quarter of an HBM3 stack. Its north edge faces the L2
-slices across the crossbar channel, and its south edge abuts the controllers.
-The core is planned at about 460 x 271 um with the long edges north and south.
-The outline is fixed at RTL freeze from the measured cell area. The GPU carries
-24 instances of the block.
+controllers of one quarter of an HBM3 stack. Its north edge faces the L2 slices
+across the crossbar channel, and its south edge abuts the controllers. The core
+is 501.07 x 294.84 um (1.70:1) with the long edges north and south, sized from
+the placed cell area recorded in r02. The outline is not frozen yet. It is
+fixed at RTL freeze from the measured cell area. The GPU carries 24 instances
+of the block.
 
 Pins
 ----
 
 Port ``p`` and channel ``c`` are numbered from 0 at the west. The strip of
-port or channel ``n`` spans ``57.5n`` to ``57.5(n+1)`` um from the west edge of
-the core.
+port or channel ``n`` spans ``62.63n`` to ``62.63(n+1)`` um from the west edge
+of the core, and its pins stand on M5, spread evenly over the strip with
+0.5 um kept clear at each end.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +43,9 @@ the core.
      - West
      - Spread over the edge, one pair of pins per chain
 
-Pin layers and the order of pins within a strip are those of the hand-off
-LEF. About 400 pins stand in each port strip and in each channel strip, so the
-neighbours' buses should be ordered and spaced to match them.
+The order of pins within a strip is that of the hand-off LEF. About 400 pins
+stand in each port strip and in each channel strip, so the neighbours' buses
+should be ordered and spaced to match them.
 
 Clocks
 ------
@@ -73,16 +75,17 @@ of the block's own registers.
      - Mean ``xbar_clk`` arrival at the port registers, from the pin
      - Tolerance
    * - SS, 0.63 V, 100 C
-     - Not yet measured (planned about 325 ps without derate)
+     - Not yet measured (about 342 ps without derate by the estimate in
+       the Wolin-MXB specification, section Clock tree)
      - +/- 30 ps
    * - Fast corner
      - Not yet measured
      - +/- 30 ps
 
-The ``ring_clk`` arrival at the ring node's port registers is reported the
-same way, with the same tolerance, and is not yet measured. The figures come from the block's
-per-region clock report once the clock tree is built, and are then entered
-here.
+The ``ring_clk`` arrival at the ring node's port registers is reported the same
+way, with the same tolerance, and is not yet measured. The figures come from
+the block's per-region clock report once the clock tree is built, and are then
+entered here.
 
 A neighbour register clocked away from the arrival within the tolerance takes
 the difference out of its own share of the path. A late launching register
@@ -166,7 +169,10 @@ Scan
 No chain mixes clocks, so the chains need no lockup latches. Synchronizer
 flops are not scanned. Two modes are signed off: ``func`` with ``scan_en``
 low, and ``shift`` with ``scan_en`` high. A capture pulse is not a signed-off
-mode. Chain lengths come from scan insertion and are not yet measured.
+mode. The chains are stitched by location after placement, so their lengths
+follow the netlist. The lengths found on an earlier placement are given in
+the Wolin-MXB specification, section Clocking, and those of the final netlist
+are entered here once it is frozen.
 
 Hand-off views
 --------------

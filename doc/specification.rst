@@ -12,8 +12,8 @@ response crossbar into the reorder buffer of their port and leave on the north
 edge in request order. A register ring node on its own clock holds the hash
 configuration.
 
-The block contains about 85,000 cells and 48 SRAM macros and is signed off as
-one level. Its ports, link formats and registers, and the outcome wherever
+The block contains about 150,000 cells and 48 SRAM macros and is signed off
+as one level. Its ports, link formats and registers, and the outcome wherever
 requests meet on one address or resource, are specified in the Wolin-MXB
 interface.
 
@@ -52,11 +52,19 @@ interface.
 Floorplan
 ---------
 
-The core is about 460 x 271 um (1.7:1). The macros take 53,540 um2 (16
-request buffer macros of 8.36 x 28.0 um and 32 reorder macros of
-33.25 x 46.8 um) and the placed cells about 16,000 um2, so 56% utilization
-gives about 124,600 um2. The outline is fixed at RTL freeze from the measured
-cell area. From north to south the core has four bands.
+The core is 501.07 x 294.84 um (1.70:1). The macros take 53,540 um2 (16 request
+buffer macros of 8.36 x 28.0 um and 32 reorder macros of 33.25 x 46.8 um), and
+the standard cells and taps of a trial placement of the depth 2 netlist took
+29,150 um2 (r02). At 56% utilization the two need 147,660 um2, which at 1.7:1
+gives the core above once it is rounded up to the site and row grid. The
+placements of r02 and r03 reach 55%. The first estimate of 460 x 271 um assumed
+about 16,000 um2 of cells, and the depth 2 netlist filled it to 66% in a trial
+placement (r02). The outline is not frozen yet. It is fixed at RTL freeze from
+the measured cell area.
+
+From north to south the core has four bands. The macro band is set by the
+columns, and the height beside it is shared by the other three bands in the
+proportions 14 to 32 to 34.
 
 .. list-table:: Bands
    :header-rows: 1
@@ -66,31 +74,32 @@ cell area. From north to south the core has four bands.
      - Height
      - Content
    * - North
-     - 14 um
+     - 18.2 um
      - Port ingress and egress registers under their pins
    * - Macro
      - 191.2 um
      - Reorder columns with logic channels between them
    * - Middle
-     - 32 um
+     - 41.4 um
      - Request buffer macros and VOQ control at the foot of each strip, the
        allocator and the clock branch point at the centre, the ring node at
        the west end
    * - South
-     - 34 um
+     - 44.0 um
      - Channel queues, request crossbar outputs, credit counters and
        response ingress under the channel pins
 
-The bands add up to 271.2 um. Each port owns a strip 57.5 um wide, port 0 at
-the west. A reorder column is the four 64x256 banks of one port, abutted, so
+The bands add up to 294.8 um. Each port owns a strip 62.63 um wide, port 0
+at the west. A reorder column is the four 64x256 banks of one port, abutted, so
 it is 4 x 46.8 = 187.2 um high, and a 2 um keep-out on every side sets the
 macro band at 191.2 um. Columns stand in pairs of strips. The column of port
 ``2k`` stands at the west of its strip in orientation MY, and the column of
 port ``2k+1`` at the east of its strip in R0, so both face a logic channel of
-44.5 um that the two ports share (2 + 33.25 + 44.5 + 33.25 + 2 = 115 um for a
-pair of strips). Each port's half of the logic channel holds its response
-lane multiplexers at mid-height and its regional clock gate. The two request
-buffer macros of a port stand in the middle band at the foot of its strip.
+54.76 um that the two ports share (2 + 33.25 + 54.76 + 33.25 + 2 = 125.26 um
+for a pair of strips). Each port's half of the logic channel holds its
+response lane multiplexers at mid-height and its regional clock gate. The two
+request buffer macros of a port stand at the top of the middle band under its
+column, one at each end, with their pins turned as the column's.
 
 Routing
 ~~~~~~~
@@ -112,19 +121,19 @@ signal layer over them.
      - 2,990
      - 2,130 response wires, 71% before straps
    * - Middle and south bands, M4 and M6, outside the request buffer macros
-     - 2,406, about 2,100 after straps
+     - About 3,110
      - 1,120 request wires and local logic
    * - North band, M4 and M6
-     - About 500
+     - About 660
      - Local logic
 
 Request buses therefore run east to west in the middle and south bands on M4
 and M6. Response buses rise from the channel ingress through the logic
 channels on M5 and M7 and spread east to west on M6 over all four bank rows.
 Power straps on M6 over the columns are kept at a pitch wide enough that they
-take less than 10% of those tracks. The figures above are planned. The
-demand at global route is not yet measured, and this table is updated from
-it.
+take less than 10% of those tracks. The tracks are counted from the band
+heights above, and the demand is planned. The demand at global route has not
+been recorded in a run yet, and this table is updated from it.
 
 Power grid
 ~~~~~~~~~~
@@ -155,6 +164,16 @@ it high, which opens every regional gate through its test enable. The ring
 flops form a chain of their own shifted by ``ring_clk``, so no chain mixes
 clocks and no lockup latch is needed. Synchronizer flops are not scanned.
 
+The flow swaps every flop but the synchronizer flops for its scan twin and,
+after global placement, stitches 16 ``xbar_clk`` chains and the ring chain by
+location (``flow/stitch.tcl``). The project's scan check
+(``scripts/check_scan.py``) shifts a pattern through all 17 chains of the
+placed netlist in four-state simulation and checks the place of each flop in
+its chain. On a placement of the RTL before commit 2ba1d39 it found 16 chains
+of 2,121 or 2,122 flops and a ring chain of 56 flops (34,003 scan flops in
+all), and passed. It fails on its bad input, in which two chains are swapped.
+It has not been run on the placement of r03.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -164,9 +183,11 @@ branch point in the middle band below the centre of the block, because
 buffers cannot stand on the macros. From there a balanced tree reaches 12
 taps, each with one regional gate (an ICG with test enable). The eight port
 gates stand at the middle of their strip's logic channel, and the four pair
-gates in the south band. The port ingress registers, ``port_req_ready``, the
-allocator, the configuration unit and the reset synchronizer are clocked from
-ungated taps.
+gates in the south band. The port ingress registers with ``port_req_ready``
+and the count of data beats due, the allocator, the configuration unit, the
+reset synchronizer and every copy of the lane priority counter (section
+Response path) are clocked from ungated taps. The copies put three ungated
+flops in each pair region.
 
 .. table:: Insertion delay at SS
 
@@ -188,9 +209,19 @@ acts on the part of two clock paths that they do not share, about 200 ps
 after the branch point, late on one path and early on the other, which adds
 2 x 5% x 200 = 20 ps. Skew with derate is then 50 ps against the 60 ps limit.
 
-Ungated flops must stay below 15% of ``xbar_clk`` flops. The planned ungated
-set is about 7%. The per-region clock report gives insertion, skew and
-enable slack for each gate at both corners. It is not yet measured.
+The table was derived for the first estimate of the core, 460 x 271 um. In the
+core of 501.07 x 294.84 um the branch point lies about 35 um further from the
+pin and the farthest tap about 20 um further from the branch point, which adds
+about 17 ps at the trunk rate, for about 342 ps without derate and 359 ps with
+it. No clock tree has been built in a recorded run yet.
+
+Ungated flops must stay below 15% of ``xbar_clk`` flops. The project's target
+check (``scripts/check_targets.py``) found 95.4% of ``xbar_clk`` flops behind a
+regional gate on a placement of the RTL before commit 2ba1d39, which added
+the counter copies in the pair regions. The check has not been run on the
+placement of r03. The per-region clock report (``scripts/clock_report.tcl``)
+gives insertion, skew and enable slack for each gate at both corners. It has
+not been run, since no clock tree exists yet.
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -232,11 +263,12 @@ closed gate cannot clear itself.
    * - Gate
      - Terms
    * - Port ``p``
-     - Own busy terms (ingress or transport stage valid, a VOQ not empty or a
-       link pending, a write open, a tag outstanding, a lane register valid,
-       a drain read in flight, output queue not empty), an allocator issue to
-       port ``p`` in this or the previous cycle, a response beat for port
-       ``p`` in any channel ingress, ``rst``, ``rst`` delayed
+     - Own busy terms (ingress or transport stage valid, a buffer entry
+       reserved, a write open, a tag outstanding, a lane register valid, a
+       drain read in flight, output queue not empty, idle flag low), an
+       allocator issue to port ``p`` in this or the previous cycle, a
+       response beat for port ``p`` in any channel ingress, ``rst``, ``rst``
+       delayed
    * - Pair ``q``
      - Own busy terms (a channel queue not empty, a ``chan_req_valid``
        output register high, a registered credit pulse high, a response
@@ -248,7 +280,9 @@ The registered credit pulses and the output valid registers are in the pair
 enable because a credit pulse registered in the last active cycle would
 otherwise stay high behind the closed gate. The allocator, which is ungated,
 would then count it in every cycle and send more beats than the queue holds.
-An assertion checks every region's enable against every beat that enters it.
+Assertions check every region's enable against every beat that enters it, and
+each channel's space count against the credits seen at the pins (section
+Assertions).
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -294,15 +328,16 @@ floorplan and clock scripts find by name.
    * - ``u_port0`` to ``u_port7``
      - ``mxb_port_region``
      - Ingress, request buffer, VOQs, response lanes, reorder buffer, egress
-     - Port gate ``p``
+     - Port gate ``p``, trunk for the ingress register and the priority
+       counter
    * - ``u_chpair0`` to ``u_chpair3``
      - ``mxb_channel_pair``
      - Two channel queues, request crossbar outputs, credit counters,
        response ingress
-     - Pair gate ``q``
+     - Pair gate ``q``, trunk for the priority counter
    * - ``u_allocator``
      - ``mxb_allocator``
-     - iSLIP allocator, channel space counts, response lane priority
+     - iSLIP allocator, write locks, channel space counts, crossbar selects
      - Trunk
    * - ``u_clocking``
      - ``mxb_clocking``
@@ -335,17 +370,29 @@ one of eight VOQs, kept as linked lists with next pointers and a free list in
 flops. The VOQ head summaries (valid, write, write complete) are written at
 the same edge, so the allocator sees a new header in cycle 3.
 
-The ingress counts free buffer entries and free tags itself, so
+The ingress counts free buffer entries and outstanding tags itself, so
 ``port_req_ready`` comes from a flop. A read header needs one entry and one
 tag, and a write header five entries and one tag. Because the counts sit
 behind the port gate, ready also reserves five entries and one tag for each
-beat that has been accepted but not yet counted. A data beat of a started write needs
-nothing, since its header reserved its entry. A write links into its VOQ at
-its header, and its data beats follow into the entries reserved for them.
+header that has been accepted but not yet counted. A data beat of a started
+write needs nothing, since its header reserved its entry. A write links into
+its VOQ at its header, and its data beats follow into the entries reserved
+for them.
 
-When the allocator issues from VOQ ``c`` of a port in cycle ``g``, the head
-of that VOQ addresses the buffer at ``E(g+1)``, the head pointer and summary
-are updated at the same edge, and the beat is in the port's read data
+``port_req_valid`` and the header's write bit arrive 450 ps into the cycle.
+The next values of ``port_req_ready`` and of the count of data beats due are
+therefore formed from registers for each case (no beat taken, a read header
+or data beat taken, a write header taken), and the late inputs only select
+among them. For the same reason tags assigned and tags freed are kept in two
+counters, and the number outstanding is their difference. A tag is freed when
+the last beat of its response is taken on the port, so the late
+``port_rsp_ready`` only steps the freed counter and selects one of two busy
+flags formed ahead of it.
+
+The allocator sends each issue to its port as a one-hot of the VOQ issued
+from (``issue_hot``). When it issues from VOQ ``c`` of a port in cycle ``g``,
+the head of that VOQ addresses the buffer at ``E(g+1)``, the head pointer and
+summary are updated at the same edge, and the beat is in the port's read data
 register at ``E(g+2)``. The pair of channel ``c`` selects it through the
 request crossbar into the channel queue at ``E(g+3)``. The channel output
 register is loaded from the queue head at ``E(g+4)`` while the channel's
@@ -362,14 +409,17 @@ at least one. Each channel grants one requesting port by round-robin from its
 grant pointer, and each port accepts one granting channel by round-robin from
 its accept pointer. The pointers move past the matched port and channel only
 on an accepted grant. A VOQ that issued in the current cycle is masked for
-that cycle, since its summary is one cycle stale.
+that cycle, since its summary is one cycle stale. The mask, the locks and the
+space flags are registers, so only the VOQ summaries enter the match late, and
+each round-robin pick is a priority matrix formed from its pointer register.
 
 The allocator keeps a space count for each channel. It is set to
 ``CHANNEL_QUEUE_DEPTH`` at reset, raised by each credit pulse (registered in
 the pair region, one cycle after the pin) and lowered by each beat issued to
 the channel. A beat that meets a credit passes the queue in the cycle it
 arrives, so the queue holds beats only while credits are out, and a beat can
-never arrive at a full queue at any depth.
+never arrive at a full queue at any depth. Both next values of each count,
+with and without an issue, are formed before the match selects one.
 
 A read header and a write header are both granted at a space of one. An
 accepted write locks its port and its channel. Data beat ``k`` (1 to 4) is
@@ -383,9 +433,8 @@ it to a read. The port would then have stopped once its tags or buffer entries
 ran out, since its responses drain in request order.
 
 The allocator also delays each issue by two cycles to drive the request
-crossbar select of each channel, raises the enable terms for the regions that
-an issue will reach, and runs the 3-bit response lane priority counter, which
-starts at 0 and advances every cycle.
+crossbar select of each channel, and raises the enable terms for the regions
+that an issue will reach.
 
 Response path
 ~~~~~~~~~~~~~
@@ -393,13 +442,18 @@ Response path
 The response side has no flow control inside the block. Each channel has a
 two-entry ingress behind a registered ``chan_rsp_ready``, which is high when
 a beat can be taken next cycle, counting the pop of this cycle. The ingress
-heads of all eight channels are seen by every port.
+heads of all eight channels are seen by every port. Each ingress also
+registers the lane of its head as a 16-bit one-hot of port and tag parity,
+zero when empty, so a lane sees each channel's request as one bit.
 
-Each port has two response lanes, lane 0 for even tags and lane 1 for odd
-tags. A lane picks, among the channels whose head is for its port and its tag
-parity, the first in the order given by the priority counter, the counter plus
+Each port has two response lanes, lane 0 for even tags and lane 1 for odd tags.
+A lane picks, among the channels whose head is for its port and its tag parity,
+the first in the order given by the 3-bit priority counter, the counter plus
 one and so on modulo 8, and registers the beat. The pair regions compute the
-same winner to pop their heads.
+same winner to pop their heads. Every port region and every pair region holds
+its own copy of the counter on the ungated trunk, so that no single counter
+drives every lane and pair across the block. All copies are reset by ``rst`` to
+0 and advance every cycle, so they hold the same value in every cycle.
 
 The reorder buffer of a port is four 64x256 single-port macros. A beat is
 written to bank ``tag[1:0]``, row ``{tag[6:2], beat}``, so lane 0 writes
@@ -408,9 +462,13 @@ acknowledge sets its tag's arrival bit without a macro write. Writes have
 priority over the drain read, which waits a cycle on a bank conflict.
 
 The drain reads the head tag's beats in request order into a four-entry output
-queue that drives the north pins from flops. ``port_rsp_ready`` arrives 450 ps
-into the cycle, too late to stop a read already issued, so the drain issues a
-read only while the free entries of the queue exceed the reads in flight.
+queue that drives the north pins from flops. The macro output enters the
+queue in the cycle after the read, with no register between them, so a read
+is in flight for one cycle. ``port_rsp_ready`` arrives 450 ps into the cycle,
+too late to stop a read already issued, so the drain issues a read only while
+the free entries of the queue exceed the reads in flight. For the same reason
+the queue forms its next state for a pop and for no pop from registers, and
+``port_rsp_ready`` only selects.
 
 Configuration unit and ring node
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,28 +526,57 @@ either reset restarts from its first step.
 Assertions
 ~~~~~~~~~~
 
+The RTL holds the assertions below. Each is armed by the first reset, so that
+a random start state cannot trip it, and every bench run checks them.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - Unit
      - Condition that never fails
-   * - Clocking
-     - A beat entering a region finds its enable high in the cycle before
-       the capturing edge
+   * - Top level
+     - An issue to port ``p`` finds the port enable high in its cycle and
+       the next, and a channel ingress head for port ``p`` finds it high. A
+       crossbar beat, ``chan_rsp_valid`` or ``chan_req_credit`` of channel
+       ``c`` finds its pair enable high, and so does a registered credit
+       pulse or ``chan_req_valid`` of the pair. The space count of channel
+       ``c`` equals ``CHANNEL_QUEUE_DEPTH`` plus the credits seen on
+       ``chan_req_credit`` less the beats issued to ``c``.
    * - Allocator
-     - The space count of channel ``c`` equals ``CHANNEL_QUEUE_DEPTH`` plus
-       the registered credit pulses of ``c`` received so far less the beats
-       issued to ``c``, and lies between 0 and ``CHANNEL_QUEUE_DEPTH + 15``
-   * - Channel pair
-     - A channel queue is never written when full
-   * - Port region
-     - No response beat arrives for a tag that is not outstanding, and the
-       output queue never overflows
-   * - Testbench
-     - Every request beat reaches its channel within 9 cycles and every
-       response beat its port within 8 cycles of its tag becoming next,
-       without contention and with gating active
+     - A space count never exceeds ``CHANNEL_QUEUE_DEPTH + 15``, no beat is
+       issued to a channel without space, each space flag matches its count,
+       and at most one port issues to a channel in a cycle.
+   * - Channel request queue
+     - The queue is never written when full and never holds more than its
+       depth, the credit count never exceeds 15, and the flags match their
+       counts.
+   * - Channel response ingress
+     - The ingress is never written when full, the second entry is never
+       valid without the head, and the head is valid exactly when its lane
+       one-hot is not zero.
+   * - Port ingress
+     - Reservations never exceed the free buffer entries, no entry is
+       released that was not reserved, and at most 128 tags are outstanding.
+   * - Request buffer
+     - An entry is allocated only when one is free. An issue is one-hot,
+       from a VOQ that is not empty and of an entry that is not free. A
+       header is linked only after the four data beats of the open write,
+       and a data beat only to the open write's channel.
+   * - Response lane
+     - Exactly one channel is granted whenever one requests.
+   * - Reorder buffer
+     - No response beat arrives for a tag that is not outstanding, no beat
+       arrives twice, and each beat arrives in the lane of its tag parity.
+   * - Output queue
+     - The queue never overflows, and its head is valid whenever entries
+       stand behind it.
+
+The space count check of the top level counts credits at the pins, not from
+the pair's pulse register, so a pulse that stays high behind a closed pair
+gate shows as a mismatch. With the credit pulse term taken out of the pair
+enable, it failed in all eleven bench runs (commit b6a4787). The latency
+limits are checked by the testbench (section Latency).
 
 Latency
 -------
@@ -507,17 +594,38 @@ contention.
    Transport register, hash and tag  2      Lane arbitration and multiplexer  2
    Buffer write, VOQ link            3      Reorder macro write               3
    Allocator match                   4      Drain read, tag is next           4
-   Buffer read address               5      Read data register                5
-   Read data register                6      Output queue to pins              6
+   Buffer read address               5      Output queue to pins              5
+   Read data register                6
    Crossbar into channel queue       7
    Channel output register           8
    Limit                             9      Limit                             8
    ================================  =====  ================================  =====
 
 A request reaches the channel pins 8 cycles after the port pins, one under its
-limit, and a response 6 cycles after the channel pins once its tag is next,
-two under its limit. Each data beat of a write that the L2 sends back to back
-takes the same 8 cycles.
+limit, and a response 5 cycles after the channel pins once its tag is next,
+three under its limit. Each data beat of a write that the L2 sends back to
+back takes the same 8 cycles.
+
+The bench checks every beat of its latency run against the limits. It counts
+a response beat from the later of its own arrival and the arrivals of all
+earlier beats of its port.
+
+.. table:: Latency measured by the bench run ``test=latency`` (seed 14) on commit ea3c9f5, 216 beats
+
+   ===========================  =====  ==========
+   Path                         Worst  Limit
+   ===========================  =====  ==========
+   Request, port to channel     8      9
+   Response, channel to port    6      8
+   ===========================  =====  ==========
+
+The response figure is one cycle above the budget, for reads whose two beats
+reach their channel on consecutive cycles. If beat 0 comes first, the lane
+writes beat 1 into the bank that the drain reads for beat 0, and the read
+waits a cycle. If beat 1 comes first, it leaves a cycle after beat 0, which is
+6 cycles after beat 0 arrived and 7 after its own arrival. The Wolin-MXB
+interface, section Latency, counts such a beat from its own arrival, so the
+latency run has beats at 7 cycles by that count, still within the limit.
 
 Throughput
 ----------
@@ -543,16 +651,31 @@ each channel for 0.3 request beats and 0.6 response beats per cycle.
        per cycle, too close to the 0.6 asked. Two lanes by tag parity each
        carry about half.
    * - Output queue
-     - Four cycles pass from a drain read to the registered pop that
-       ``port_rsp_ready`` allows. With two entries the drain could issue two
-       reads per four cycles, 0.5 beats per cycle and 2.0 reads per cycle for
-       the block. Four entries let it issue every cycle.
+     - Three cycles pass from a drain read to the cycle in which the pop
+       that ``port_rsp_ready`` allows has freed its entry, and the read is in
+       flight for one of them. With two entries the drain could issue two
+       reads in three cycles, 0.67 beats per cycle, which leaves too little
+       for the cycles lost to bank conflicts against the 0.6 asked. With
+       four entries it can issue every cycle.
    * - Tags
      - 128 tags per port sustain 0.3 reads per cycle for a round trip of up
        to 128 / 0.3 = 426 cycles (about 355 ns).
 
-The workload run measures the throughput at the set depth, and a project
-script repeats it at depths 2, 9 and 14. These figures are not yet measured.
+The bench run ``test=workload`` measures the throughput at the set depth, and
+``make depth`` repeats it at depths 2, 9 and 14 on copies of the RTL.
+
+.. table:: Uniform random reads from all ports (r04)
+
+   =====  ===============  =================================================
+   Depth  Reads per cycle  Runs ``test=backpressure`` and ``test=hotspot``
+   =====  ===============  =================================================
+   2      2.611            Pass
+   9      2.597            Pass
+   14     2.580            Pass
+   =====  ===============  =================================================
+
+Each depth tested meets the target of 2.4. The cause of the small fall at
+larger depths has not been looked into.
 
 Memories
 --------
@@ -659,19 +782,81 @@ Sizing
 ------
 
 ``CHANNEL_QUEUE_DEPTH`` sets the depth of each channel queue, in 128-bit flop
-entries. Depths from 2 to 14 are accepted and 9 is planned. Any depth is
+entries. Depths from 2 to 14 are accepted, and the depth is 2. Any depth is
 correct, since the space count never lets a beat reach a full queue, and the
-throughput target holds at every accepted depth. The depth is set after the
-first synthesis to the value whose cell count comes nearest 85,000.
+throughput target is met at depths 2, 9 and 14 (section Throughput). The
+depth was set from the first synthesis to the value whose cell count comes
+nearest the estimate of 85,000 cells.
 
-.. table:: Cell count by depth
+.. table:: Cell count at SS and 833 ps, before placement and scan
 
-   =========  =========================================  ===============
-   Depth      Cells                                      Run
-   =========  =========================================  ===============
-   2          Not yet measured (about 57,000 expected)   First synthesis
-   Set depth  Not yet measured                           First synthesis
-   =========  =========================================  ===============
+   =====  =======  =========  ===========================================
+   Depth  Cells    Registers  Run
+   =====  =======  =========  ===========================================
+   9      173,305  41,309     r01
+   2      147,967  34,013     r01
+   2      149,968  34,278     r03, after the timing changes of commit 2ba1d39
+   =====  =======  =========  ===========================================
+
+No accepted depth reaches the estimate. The count is set by the registers.
+Synthesis maps every flop to a cell with a scan twin and only a QN output, so
+each flop has an inverter behind it, and most have an enable multiplexer in
+front. Each
+step of depth adds 8 x 128 such flops, about 3,600 cells (r01). Nothing was
+cut to come nearer the estimate. A side run of r01 on an earlier copy of the
+RTL, with leaf clock gates inferred by synthesis, gave 119,917 cells at depth
+2, but the inferred gates have their scan enable tied low, so their flops
+would not shift in ``shift`` mode. They are not used.
+
+Results
+-------
+
+Cell counts, throughput, latency, the gated share and the scan chains are
+given in their own sections. The placed design has been timed at SS in mode
+``func`` with ideal clocks, scan flops in, 5% OCV (10% on the macros) and
+25 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r02
+     - r03
+     - Required
+   * - Worst setup slack
+     - -83.0 ps
+     - -19.8 ps
+     - 0 ps or more
+   * - Total negative setup slack
+     - -1.55 ns
+     - -0.20 ns
+     - 0 ns
+   * - Failing endpoints
+     - 69
+     - 16
+     - None
+   * - Worst hold slack, ideal clocks
+     - +21 ps
+     - +21 ps
+     - 0 ps or more
+   * - Utilization
+     - 55%
+     - 55%
+     - 56%
+
+Run r03 placed the RTL with the timing changes of commit 2ba1d39 (sections
+Request path, Allocator and Response path). All its failing endpoints start at
+``port_rsp_ready`` and end in the tag counters of a port ingress, about
+200 um of wire from the pin with one gate after it. They are left to the
+clock tree stage, where the ingress registers can be held near the north
+edge. The SLVT share after synthesis is 2.1% of cells at depth 2 (r01),
+against at most 32%.
+
+No recorded run has yet built a clock tree or routed the block. Insertion
+delay, skew, hold with a real tree, the timing of mode ``shift``, track
+demand at global route, static IR drop, power and the full sign-off are
+therefore not measured.
 
 Sign-off
 --------
@@ -699,14 +884,14 @@ Model checking
 --------------
 
 The request and response protocol and the allocator pipeline are checked
-with two Murphi models at the smallest size at which requests collide, before
-the allocator RTL is written. The message model covers port requests, tags,
-request buffer entries, channel credits, responses in any order, the drain in
-request order and a hash change at quiesce, and treats a message that a state
-does not expect as an error. The pipeline model follows the allocator cycle by
+with two Murphi models at the smallest size at which requests collide. The
+message model covers port requests, tags, request buffer entries, channel
+credits, responses in any order, the drain in request order and a hash change
+at quiesce, and treats a message that a state does not expect as an error. The pipeline model follows the allocator cycle by
 cycle with the VOQ head summaries, the issue mask, the write lock and the
 space count, with only the stalls and bypasses of section Allocator. Both
 check ownership, data, order and deadlock, and ``make model`` runs them
 outside CI. Their sizes, what they leave out, what they found and the
 decisions taken in writing them are given in the Wolin-MXB protocol models.
-Each counterexample becomes a bench run.
+Each counterexample becomes a bench run. No run of the models is recorded
+yet.
