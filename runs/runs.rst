@@ -59,3 +59,13 @@ placement reports.
      - not run
      - not measured
      - `r04 <r04_workload_depths.rst>`_
+   * - r05
+     - c0b0a17
+     - placement, continuous integration
+     - -19.8
+     - -0.20
+     - +20.9 (ideal clocks)
+     - not run
+     - not run
+     - 80,982
+     - `r05 <r05_ci_placement.rst>`_
