@@ -21,7 +21,7 @@ include tools/sim.mk
 include flow/flow.mk
 include tests/tests.mk
 include scripts/checks.mk
--include model/murphi/murphi.mk
+include model/murphi/murphi.mk
 
 # continuous integration: function checks, the flow as far as it goes, early sign-off and own checks
 ci: ci-function place ci-early check-floorplan check-targets check-scan eqcheck fourstate

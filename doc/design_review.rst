@@ -39,7 +39,7 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        buffer holds the write lock for a cycle.
      - ``test=latency``, which checks every beat of back-to-back writes from
        every port against 9 cycles (worst 8 on commit ea3c9f5). Murphi
-       pipeline model (planned).
+       pipeline model (``make model``, run ``allocator``).
    * - R3
      - In an idle block a single read crosses into a pair region whose raw
        inputs are low and whose gate is closed, and its response reaches a
@@ -93,7 +93,7 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - ``test=backpressure``, with credits withheld while writes are part
        way through a channel, at depths 2, 9 and 14 (r04). Channel request
        queue assertion against a write when full, allocator assertion
-       against an issue without space. Murphi pipeline model (planned).
+       against an issue without space. Murphi pipeline model, runs ``allocator`` and ``allocator-depth1``.
    * - R8
      - The credit and ring links have no ready. A credit pulse or ring byte
        in the cycles while the reset synchronizer still holds the logic in
@@ -195,7 +195,7 @@ plan as it then stood.
        beats waits for a space of one while the write holds its channel.
      - ``test=hotspot``, in which ports 0 to 6 saturate channel 3 with reads
        while port 7 writes to it, at depths 2, 9 and 14 (r04). Murphi
-       pipeline model (planned).
+       pipeline model (``make model``, run ``allocator``).
    * - 2
      - The last credit pulse of an idle channel is registered in the pair
        region, and the gate closes with the register still high. The ungated
