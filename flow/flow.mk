@@ -29,18 +29,38 @@ XBAR_CHAINS = 16
 RING_CHAINS = 1
 
 # clock tree
+# Clock buffers are SLVT, which repairs may not use. Slew and skew are at SS.
 TRUNK_LAYERS = M6-M7
-CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
-CLOCK_TRUNK_REPEATERS = 2
-CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
-CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-CLOCK_MAX_SKEW = 25
-CLOCK_MAX_SINK_SLEW = 75
+CLOCK_TAPS = sinks
+CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_SL
+CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CLOCK_SINK_SLEW = 55
+CLOCK_MAX_SKEW = 20
+
+# timing repair from the clock tree on, in ps
+SETUP_MARGIN = 10
+HOLD_MARGIN = 20
+
+# routing
+# Detailed routing starts only from global routes with at most ROUTE_OVERFLOW_LIMIT gcell edges short of
+# tracks. A detailed route that has not closed in two hours stops with its violations left.
+GLOBAL_ROUTE_ITERATIONS = 150
+ROUTE_OVERFLOW_LIMIT = 0
+ROUTE_REPAIR_ROUNDS = 3
+ROUTE_ITERATIONS = 64
+ROUTE_TIME_LIMIT = 7200
+
+# final
+FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
 export PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
-export TRUNK_LAYERS CLOCK_TRUNK_CELL CLOCK_TRUNK_REPEATERS CLOCK_TAP_CELL CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SINK_SLEW
+export TRUNK_LAYERS CLOCK_TAPS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_MAX_SKEW
+export SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
+export ROUTE_TIME_LIMIT FILL_CELLS
 
 .PHONY: floorplan scan place cts route final picture congestion check-floorplan
 
@@ -48,6 +68,8 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.gds
 picture: doc/layout.png
 congestion: $(FLOW_DIR)/reports/congestion.rpt
 
@@ -63,6 +85,15 @@ define run_stage
 	fi
 endef
 
+# timing and the clock by region, one corner a session
+define corner_reports
+	@for corner in slow fast; do \
+	  CORNER=$$corner STAGE=$(1) $(2) $(PNR) flow/clock_report.tcl > $(FLOW_DIR)/$(1)_report_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(1)_report_$$corner.log; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/$(1)_clock_$$corner.txt; \
+	done
+endef
+
 $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/libraries.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/flow.mk
 	$(call run_stage,floorplan)
 
@@ -74,8 +105,23 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl flow/stitch.tcl
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/bands.tcl flow/clock_report.tcl
 	$(call run_stage,cts)
+	$(call corner_reports,4_cts)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/bands.tcl
+	$(call run_stage,route)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl flow/clock_report.tcl
+	$(call run_stage,final)
+	$(call corner_reports,6_final,SPEF=$(FLOW_DIR)/6_final.spef)
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+
+# the merged layout is streamed by the open layout viewer, with the platform's cell layouts
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	klayout -zz -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -2 $(FLOW_DIR)/gds.log
 
 $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/3_place.odb flow/congestion.tcl
 	$(call run_stage,congestion)

@@ -11,16 +11,32 @@ foreach lef {
   read_lef $lef_dir/$lef
 }
 
-# slow corner
-# RVT comes first and sets the units (ps, fF). The macros come last.
-foreach vt {RVT LVT SLVT} {
-  foreach lib [list SEQ_${vt}_SS_nldm_220123.lib INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                 SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz] {
-    read_liberty $lib_dir/asap7sc7p5t_$lib
-  }
+# corners
+# Stages up to placement time the slow corner alone. Stages from the clock tree on set timing_corners to
+# {slow fast} before sourcing this file. RVT comes first in each corner and sets the units (ps, fF). The
+# macros have one typical view, which serves both corners.
+if {![info exists timing_corners]} {
+  set timing_corners slow
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+set corner_option {}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  set tag [dict get {slow SS fast FF} $corner]
+  if {[llength $timing_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach lib [list SEQ_${vt}_${tag}_nldm_220123.lib INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                   SIMPLE_${vt}_${tag}_nldm_211120.lib.gz AO_${vt}_${tag}_nldm_211120.lib.gz \
+                   OA_${vt}_${tag}_nldm_211120.lib.gz] {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_$lib
+    }
+  }
+  read_liberty {*}$corner_option $lib_dir/fakeram7_64x256.lib
+  read_liberty {*}$corner_option $lib_dir/fakeregfile_64x64.lib
+}
 
 # barred cells
 # Repairs stay in RVT and LVT, so that the SLVT share stays where synthesis left it.

@@ -1,0 +1,192 @@
+set timing_corners {slow fast}
+source flow/libraries.tcl
+read_db $::env(FLOW_DIR)/3_place.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
+
+source flow/bands.tcl
+
+# branch point
+# The request buffer keep-outs of the two middle ports meet at the core's centre line, so the branch point
+# stands below them, midway between their lower edge and the top of the south band.
+set branch_x [expr {($core_left + $core_right) / 2}]
+set branch_y [expr {($south_top + $buffer_floor) / 2}]
+
+# regional gates and ungated sinks
+set clock_net [[$block findBTerm xbar_clk] getNet]
+set gates [dict create]
+set free_sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[regexp {^u_clocking\.u_gate_(port\d|pair\d)\.u_icg$} $name -> region]} {
+    dict set gates $region $inst
+  } elseif {[regexp {^u_port(\d)\.} $name -> port]} {
+    dict lappend free_sinks port$port $iterm
+  } else {
+    dict lappend free_sinks core $iterm
+  }
+}
+if {[dict size $gates] != 12 || [dict size $free_sinks] != 9} {
+  error "found [dict size $gates] regional gates and [dict size $free_sinks] ungated groups on xbar_clk"
+}
+
+# tap places
+# With CLOCK_TAPS = strip, a port gate stands at mid-height in its own half of the logic channel and a
+# pair gate in the middle of the south band between its two columns, and each ungated port tap beside its
+# port gate. With CLOCK_TAPS = sinks, every tap stands at the median of its own sinks.
+proc sink_middle {iterms} {
+  set xs [list]
+  set ys [list]
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
+}
+set tap_places [dict create]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set west_port [expr {2 * $pair}]
+  set east_port [expr {2 * $pair + 1}]
+  set channel_west [expr {[column $west_port east] + $keepout}]
+  set channel_east [expr {[column $east_port west] - $keepout}]
+  set boundary [expr {([column $west_port east] + [column $east_port west]) / 2}]
+  set middle [expr {([column $west_port south] + [column $west_port north]) / 2}]
+  dict set tap_places port$west_port [list [expr {($channel_west + $boundary) / 2}] $middle]
+  dict set tap_places port$east_port [list [expr {($boundary + $channel_east) / 2}] $middle]
+  dict set tap_places pair$pair [list $boundary [expr {($core_bottom + $south_top) / 2}]]
+}
+for {set port 0} {$port < 8} {incr port} {
+  lassign [dict get $tap_places port$port] x y
+  dict set tap_places free_port$port [list $x [expr {$y - 2.0}]]
+}
+dict set tap_places free_core [list $branch_x [expr {$branch_y - 2.0}]]
+if {$::env(CLOCK_TAPS) eq "sinks"} {
+  dict for {region gate} $gates {
+    set leaves [lsearch -all -inline -not -exact [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+    dict set tap_places $region [sink_middle $leaves]
+  }
+  dict for {group iterms} $free_sinks {
+    dict set tap_places free_$group [sink_middle $iterms]
+  }
+}
+
+proc move_to {inst place} {
+  lassign $place x y
+  set x [expr {$::core_left + round(($x - $::core_left) / 0.054) * 0.054}]
+  set y [expr {$::core_bottom + floor(($y - $::core_bottom) / 0.270) * 0.270}]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Each clock buffer drives a new net of the given name.
+set planned [list]
+proc clock_buffer {name master place input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer]
+  move_to $inst $place
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend ::planned $inst
+  return $output
+}
+
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+
+# trunk
+# The pin drives an input buffer beside it, whose wide wire runs to the branch point.
+set pin_box [[lindex [[$block findBTerm xbar_clk] getBPins] 0] getBBox]
+set pin_y [expr {max([$pin_box yMin] / double($dbu), $core_bottom)}]
+set trunk [clock_buffer clock_trunk $::env(CLOCK_TRUNK_CELL) [list [expr {$core_left + 1.0}] $pin_y] $clock_net]
+set branch [clock_buffer clock_branch $::env(CLOCK_TRUNK_CELL) [list $branch_x $branch_y] $trunk]
+
+# taps
+# The gates are sized up once, since each drives the root of a tree of some thousand sinks.
+set tap_nets [list]
+dict for {region gate} $gates {
+  $gate swapMaster [$db findMaster $::env(CLOCK_GATE_CELL)]
+  move_to $gate [dict get $tap_places $region]
+  [$gate findITerm CLK] connect $branch
+  lappend tap_nets [[$gate findITerm GCLK] getNet]
+  lappend planned $gate
+}
+dict for {group iterms} $free_sinks {
+  set free_net [clock_buffer clock_free_$group $::env(CLOCK_TAP_CELL) [dict get $tap_places free_$group] $branch]
+  foreach iterm $iterms {
+    $iterm connect $free_net
+  }
+  lappend tap_nets $free_net
+}
+global_connect
+
+# legal places for the trunk and the taps
+detailed_placement
+foreach inst $planned {
+  $inst setPlacementStatus FIRM
+}
+puts [format "clock: branch point at %.1f %.1f" $branch_x $branch_y]
+dict for {tap place} $tap_places {
+  puts [format "clock: tap %s at %.1f %.1f" $tap {*}$place]
+}
+
+# wide trunk
+# M6 and M7 take only the widths of the technology's table, and the rules forbid even multiples of the
+# minimum width, so the trunk takes the table's 0.16 um with the spacing that wide wires need.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+assign_ndr -ndr clock_trunk -net clock_trunk
+set_dont_touch [list clock_trunk_buffer clock_branch_buffer]
+
+# leaf trees, then the tree from the branch point to the taps
+# The leaf trees below the taps are built first, each alone, and the tree from the branch point then
+# balances the taps against their leaf trees' latencies. Clock buffers may be SLVT, which the repairs
+# are barred from.
+unset_dont_use $::env(CLOCK_BUFFERS)
+lappend tap_nets [[$block findBTerm ring_clk] getNet]
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $::env(CLOCK_BUFFERS) \
+  -max_slew $::env(CLOCK_SINK_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) -no_gate_clones
+clock_tree_synthesis -clk_nets clock_branch -buf_list $::env(CLOCK_BUFFERS) \
+  -max_slew $::env(CLOCK_SINK_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) -no_gate_clones
+set_dont_use $::env(CLOCK_BUFFERS)
+report_cts -out_file $::env(FLOW_DIR)/reports/4_cts_tree.txt
+
+# timing against the tree
+# Port budgets follow the tree's mean arrival, so the constraints are read again once it is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set report_dir $::env(FLOW_DIR)/reports
+report_worst_slack -max -digits 1 > $report_dir/4_cts_before_repair.txt
+report_worst_slack -min -digits 1 >> $report_dir/4_cts_before_repair.txt
+report_tns -digits 1 >> $report_dir/4_cts_before_repair.txt
+
+# repairs at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+foreach corner $timing_corners {
+  report_checks -path_delay max -scenes $corner -sort_by_slack -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+    > $report_dir/4_cts_paths_$corner.txt
+  report_checks -path_delay min -scenes $corner -sort_by_slack -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+    > $report_dir/4_cts_hold_$corner.txt
+}
+report_worst_slack -max -digits 1 > $report_dir/4_cts_slack.txt
+report_tns -digits 1 >> $report_dir/4_cts_slack.txt
+report_worst_slack -min -digits 1 >> $report_dir/4_cts_slack.txt
+report_clock_latency -digits 1 >> $report_dir/4_cts_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.txt
+report_design_area > $report_dir/4_cts_area.txt
+puts [exec cat $report_dir/4_cts_slack.txt]
+
+write_db $::env(FLOW_DIR)/4_cts.odb
