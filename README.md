@@ -53,10 +53,15 @@ Open:
   count, and nothing was cut to reach it. The locked limits state
   `cells = 170000`, which differs from the specification's 85,000. At this size
   the whole sign-off run may not fit the machine's memory.
-- Clock trunk and tree, routing, GDS, and the sign-off run in both modes at both
-  corners have not run. The per-region clock report (`make clock-report`) is
-  written but has no tree to judge.
-- The Murphi models are not yet run to completion (`make model`).
+- Clock trunk and tree, routing and GDS exist as draft stages (`make cts`,
+  `make route`) outside CI. No run of them is recorded yet: in trial runs the
+  tree's insertion missed the 380 ps limit and global routing left edges short
+  of tracks on M4 at the centre columns, because placement pulls every region
+  towards the centre. The sign-off run in both modes at both corners has not
+  been made.
+- The Murphi models (`make model`) pass under the current rules and fail, as
+  expected, under the former write rule, pair enable and change rule; they
+  are cut down to two ports, as doc/models.rst states.
 - Three mutants survive. Two change no output that the interface defines; the
   third changes `port_rsp_data` only while `port_rsp_valid` is low, which the
   bench does not judge.
