@@ -3,7 +3,7 @@ source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/$::env(STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)

@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/3_place.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # global route of the placed design, kept only for its usage and overflow

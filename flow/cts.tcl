@@ -2,7 +2,7 @@ set timing_corners {slow fast}
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/3_place.odb
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
 
 source flow/bands.tcl
@@ -153,6 +153,7 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $::
 clock_tree_synthesis -clk_nets clock_branch -buf_list $::env(CLOCK_BUFFERS) \
   -max_slew $::env(CLOCK_SINK_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) -no_gate_clones
 set_dont_use $::env(CLOCK_BUFFERS)
+file mkdir $::env(FLOW_DIR)/reports
 report_cts -out_file $::env(FLOW_DIR)/reports/4_cts_tree.txt
 
 # timing against the tree

@@ -4,7 +4,7 @@ read_db $::env(FLOW_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set report_dir $::env(FLOW_DIR)/reports
 
 # fill

@@ -3,7 +3,7 @@ source flow/libraries.tcl
 read_verilog $::env(SYNTH_NETLIST)
 link_design wolin_mxb
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

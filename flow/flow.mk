@@ -20,7 +20,14 @@ SOUTH_BAND = 34
 CORE_MARGIN = 2.16
 
 # placement
-PLACE_DENSITY = 0.70
+# The target density is the utilization, so that the placer spreads the cells over all logic channels; at
+# 0.70 it crowded the channels beside the centre, where global routing then ran out of tracks (r06).
+PLACE_DENSITY = 0.56
+# Fences hold each region to its strip during global placement (1) or not (0); FENCE_GAP is the free lane
+# between neighbouring fences, um. With fences the crossbars' paths missed by about 110 ps after the clock
+# tree (r06), so they are off.
+FENCES = 0
+FENCE_GAP = 2
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 
@@ -37,6 +44,7 @@ CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_SL
 CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CLOCK_SINK_SLEW = 55
+CLOCK_RC_LAYER = M5
 CLOCK_MAX_SKEW = 20
 
 # timing repair from the clock tree on, in ps
@@ -57,8 +65,8 @@ FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERx
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
-export PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
-export TRUNK_LAYERS CLOCK_TAPS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_MAX_SKEW
+export PLACE_DENSITY FENCES FENCE_GAP SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
+export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_MAX_SKEW
 export SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
 export ROUTE_TIME_LIMIT FILL_CELLS
 
@@ -94,13 +102,13 @@ define corner_reports
 	done
 endef
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/libraries.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/flow.mk
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/libraries.tcl flow/rc.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/flow.mk
 	$(call run_stage,floorplan)
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
 	$(call run_stage,scan)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl flow/stitch.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl flow/stitch.tcl flow/bands.tcl flow/regions.tcl
 	$(call run_stage,place)
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb

@@ -1,11 +1,21 @@
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/2_scan.odb
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# fences
+source flow/bands.tcl
+if {$::env(FENCES)} {
+  source flow/regions.tcl
+}
 
 # first placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+if {$::env(FENCES)} {
+  drop_fences
+}
 
 # scan chains by location
 source flow/stitch.tcl

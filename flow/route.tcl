@@ -4,7 +4,7 @@ read_db $::env(FLOW_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
 source flow/bands.tcl
 set report_dir $::env(FLOW_DIR)/reports
@@ -82,7 +82,7 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  detailed_placement
+    detailed_placement
   file delete $congestion
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
