@@ -24,7 +24,7 @@ include scripts/checks.mk
 include model/murphi/murphi.mk
 
 # continuous integration: function checks, the flow as far as it goes, early sign-off and own checks
-ci: ci-function place ci-early check-floorplan check-targets check-scan eqcheck fourstate
+ci: ci-function place ci-early check-floorplan check-targets check-scan check-power-sources eqcheck fourstate
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/function
@@ -33,7 +33,7 @@ ci-early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off, outside continuous integration
-signoff: place
+signoff: $(FLOW_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
 
 clean:

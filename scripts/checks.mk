@@ -54,3 +54,17 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CHECKS_DIR)/clock/$(CLOCK_STAGE)_
 	  CLOCK_REPORT=$$report.txt EXPECT_FAIL=insertion $(PNR) scripts/clock_report.tcl > $$report.log 2>&1 || status=1; \
 	tail -1 $$report.log; \
 	exit $$status
+
+# bump points of the sign-off configuration
+# The committed file must be what the generator makes from this floorplan's grid, and the generator must
+# refuse a floorplan without top straps.
+.PHONY: power-sources check-power-sources
+power-sources: $(FLOW_DIR)/3_place.def
+	$(PYTHON) scripts/power_sources.py --def $< --layer M9 --pitch 50 -o signoff/power_sources.toml
+
+check-power-sources: $(FLOW_DIR)/3_place.def
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/power_sources.py --def $< --layer M9 --pitch 50 -o $(CHECKS_DIR)/power_sources.toml
+	cmp $(CHECKS_DIR)/power_sources.toml signoff/power_sources.toml
+	! $(PYTHON) scripts/power_sources.py --def tests/cases/floorplan_bad.def --layer M9 --pitch 50 \
+	  -o $(CHECKS_DIR)/power_sources_bad.toml

@@ -1,9 +1,11 @@
-include = "signoff/wolin_mxb.limits.toml"
+# The bump points are generated from the floorplan's grid (make power-sources).
+include = ["signoff/wolin_mxb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/wolin_mxb.v"
-def = "build/flow/3_place.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # modes
 [[mode]]
