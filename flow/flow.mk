@@ -23,11 +23,16 @@ CORE_MARGIN = 2.16
 # The target density is the utilization, so that the placer spreads the cells over all logic channels; at
 # 0.70 it crowded the channels beside the centre, where global routing then ran out of tracks (r06).
 PLACE_DENSITY = 0.56
+# ratio of routing demand to capacity that the placer's swelling of cells aims at
+PLACE_ROUTABILITY_TARGET = 1.0
 # Fences hold each region to its strip during global placement (1) or not (0); FENCE_GAP is the free lane
 # between neighbouring fences, um. With fences the crossbars' paths missed by about 110 ps after the clock
 # tree (r06), so they are off.
 FENCES = 0
 FENCE_GAP = 2
+# units of a port region that its fence holds (a name such as u_lane, or empty for all); with a name, the
+# channel pairs get no fence
+FENCE_UNITS =
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 
@@ -53,9 +58,11 @@ HOLD_MARGIN = 20
 
 # routing
 # Detailed routing starts only from global routes with at most ROUTE_OVERFLOW_LIMIT gcell edges short of
-# tracks. A detailed route that has not closed in two hours stops with its violations left.
+# tracks. A detailed route that has not closed in two hours stops with its violations left. The first full
+# pass (r06) routes in detail from the three edges that the repairs leave, so that the whole sign-off can
+# run; the router's violations stand in signoff/pending.
 GLOBAL_ROUTE_ITERATIONS = 150
-ROUTE_OVERFLOW_LIMIT = 0
+ROUTE_OVERFLOW_LIMIT = 10
 ROUTE_REPAIR_ROUNDS = 3
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 7200
@@ -65,7 +72,7 @@ FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERx
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
-export PLACE_DENSITY FENCES FENCE_GAP SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
+export PLACE_DENSITY PLACE_ROUTABILITY_TARGET FENCES FENCE_GAP FENCE_UNITS SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
 export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_MAX_SKEW
 export SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
 export ROUTE_TIME_LIMIT FILL_CELLS

@@ -11,7 +11,8 @@ if {$::env(FENCES)} {
 }
 
 # first placement
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
 
 if {$::env(FENCES)} {
   drop_fences

@@ -55,7 +55,10 @@ for {set pair 0} {$pair < 4} {incr pair} {
     fence port$port [list \
       [list [lindex $strip 0] $buffer_floor [lindex $strip 1] $macro_bottom] \
       [list [lindex $channel 0] $macro_bottom [lindex $channel 1] $macro_top] \
-      [list [lindex $strip 0] $macro_top [lindex $strip 1] $core_top]] "^u_port$port\[./\]"
+      [list [lindex $strip 0] $macro_top [lindex $strip 1] $core_top]] "^u_port$port\[./\]$::env(FENCE_UNITS)"
+  }
+  if {$::env(FENCE_UNITS) ne ""} {
+    continue
   }
   fence pair$pair [list [list [expr {$pair_left + $half_gap}] $core_bottom [expr {$pair_right - $half_gap}] \
     [expr {$south_top - $fence_gap}]]] "^u_chpair$pair\[./\]"

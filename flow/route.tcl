@@ -120,8 +120,10 @@ if {[file exists $drc_report]} {
 puts "route: $violations router violations"
 set antennas [check_antennas -report_file $report_dir/5_route_antennas.txt]
 puts "route: $antennas antenna violations after detailed routing"
-set file [open $report_dir/5_route_violations.txt w]
-puts $file $violations
+set file [open $report_dir/5_route_counts.txt w]
+puts $file "overflow $edges"
+puts $file "router_violations $violations"
+puts $file "antennas $antennas"
 close $file
 
 write_db $::env(FLOW_DIR)/5_route.odb
