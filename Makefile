@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 
 SIGNOFF_CONFIG := signoff/wolin_mxb.toml
@@ -10,7 +10,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # equivalence is proved on the flow's last netlist
 FLOW_DIR ?= $(BUILD)/flow
-EQ_NETLIST = $(FLOW_DIR)/3_place.v
+EQ_NETLIST = $(FLOW_DIR)/6_final.v
 
 .PHONY: all ci ci-function ci-early signoff clean
 
@@ -23,8 +23,9 @@ include tests/tests.mk
 include scripts/checks.mk
 include model/murphi/murphi.mk
 
-# continuous integration: function checks, the flow as far as it goes, early sign-off and own checks
-ci: ci-function place ci-early check-floorplan check-targets check-scan check-power-sources eqcheck fourstate
+# continuous integration: function checks, the flow to GDS, early sign-off and own checks
+ci: ci-function place ci-early check-floorplan check-targets check-scan check-power-sources final check-layout \
+  clock-report eqcheck fourstate
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/function

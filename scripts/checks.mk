@@ -3,7 +3,9 @@
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_STAGE ?= 3_place
-CLOCK_STAGE ?= 4_cts
+CLOCK_STAGE ?= 6_final
+# extracted parasitics of the final stage; other stages are timed on estimates
+CLOCK_SPEF ?= $(if $(filter 6_final,$(CLOCK_STAGE)),$(FLOW_DIR)/6_final.spef)
 CLOCK_CORNERS ?= slow fast
 SCAN_MODELS = $(ASAP7_CELL_MODELS) $(PLATFORM_DIR)/verilog/stdcell/empty.v $(FOURSTATE_DIR)/cells_lvt_slvt.v \
   $(sort $(wildcard models/*.sv))
@@ -44,8 +46,8 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CHECKS_DIR)/clock/$(CLOCK_STAGE)_
 	for corner in $(CLOCK_CORNERS); do \
 	  report=$(CHECKS_DIR)/clock/$(CLOCK_STAGE)_$$corner; \
 	  rm -f $$report.txt; \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SDC=$(FLOW_SDC) CLOCK_REPORT=$$report.txt \
-	    $(PNR) scripts/clock_report.tcl > $$report.log 2>&1 || status=1; \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SDC=$(FLOW_SDC) CLOCK_REPORT=$$report.txt CLOCK_PENDING=signoff/pending \
+	    $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) $(PNR) scripts/clock_report.tcl > $$report.log 2>&1 || status=1; \
 	  cat $$report.txt 2>/dev/null || tail -20 $$report.log; \
 	  tail -1 $$report.log; \
 	done; \
@@ -68,3 +70,10 @@ check-power-sources: $(FLOW_DIR)/3_place.def
 	cmp $(CHECKS_DIR)/power_sources.toml signoff/power_sources.toml
 	! $(PYTHON) scripts/power_sources.py --def tests/cases/floorplan_bad.def --layer M9 --pitch 50 \
 	  -o $(CHECKS_DIR)/power_sources_bad.toml
+
+# routed layout: overflow, router violations, antennas, wiring and slack at both corners, each clean or pending
+.PHONY: check-layout
+check-layout: $(FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/check_layout.py --reports $(FLOW_DIR)/reports --pending signoff/pending
+	$(PYTHON) scripts/check_layout.py --reports tests/cases/layout_bad --pending tests/cases/layout_bad/pending \
+	  --expect-fail layout:overflow,layout:router_violations,layout:antennas,layout:wiring,layout:setup_slow,layout:hold_fast

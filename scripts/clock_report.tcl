@@ -3,7 +3,7 @@ set timing_corners $::env(CLOCK_CORNER)
 source flow/libraries.tcl
 read_db $::env(CLOCK_DB)
 read_sdc $::env(CLOCK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)]} {
@@ -224,8 +224,33 @@ if {[info exists ::env(EXPECT_FAIL)] && $::env(EXPECT_FAIL) ne ""} {
   puts "the bad input missed $::env(EXPECT_FAIL), as it must"
   exit 0
 }
-if {[llength $misses] > 0} {
-  puts "clock report: [join $misses {, }] missed"
+# A miss passes only where the pending list names it (clock:insertion, clock:skew), and a listed limit that
+# is met fails, since its row must go.
+set listed [list]
+if {[info exists ::env(CLOCK_PENDING)]} {
+  set file [open $::env(CLOCK_PENDING)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(clock:\S+)} $line -> key]} {
+      lappend listed [string range $key 6 end]
+    }
+  }
+  close $file
+}
+set failed [list]
+foreach key $misses {
+  if {$key in $listed} {
+    puts "clock report: $key missed, listed in the pending list"
+  } else {
+    lappend failed "$key missed"
+  }
+}
+foreach key $listed {
+  if {$key ni $misses} {
+    lappend failed "$key met but still listed in the pending list"
+  }
+}
+if {[llength $failed] > 0} {
+  puts "clock report: [join $failed {, }]"
   exit 1
 }
-puts "clock report: limits met"
+puts "clock report: limits met or pending"
