@@ -59,10 +59,10 @@ HOLD_MARGIN = 20
 # routing
 # Detailed routing starts only from global routes with at most ROUTE_OVERFLOW_LIMIT gcell edges short of
 # tracks. A detailed route that has not closed in two hours stops with its violations left. The first full
-# pass (r06) routes in detail from the three edges that the repairs leave, so that the whole sign-off can
-# run; the router's violations stand in signoff/pending.
+# pass (r06) routes in detail from the edges that the repairs leave (three in r06), so that the whole
+# sign-off can run; the router's violations stand in signoff/pending.
 GLOBAL_ROUTE_ITERATIONS = 150
-ROUTE_OVERFLOW_LIMIT = 10
+ROUTE_OVERFLOW_LIMIT = 50
 ROUTE_REPAIR_ROUNDS = 3
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 7200

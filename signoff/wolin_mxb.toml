@@ -1,6 +1,8 @@
 # The bump points are generated from the floorplan's grid (make power-sources).
 include = ["signoff/wolin_mxb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# about 150,000 cells: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/synth/wolin_mxb.v"
