@@ -2,6 +2,8 @@
 set timing_corners $::env(CLOCK_CORNER)
 source flow/libraries.tcl
 read_db $::env(CLOCK_DB)
+# The constraints' port budgets follow the tree only once the tree is declared built.
+set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 source flow/rc.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
