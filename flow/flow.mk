@@ -141,10 +141,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/3_place.odb flow/congestion.tcl
 	$(call run_stage,congestion)
 
-# the picture is drawn by the open tool from the placed DEF
+# the picture is drawn by the open tool from the final DEF
 # A script error leaves the window open instead of ending the session, hence the time limit, and a failed
 # image write is only a warning, hence the test for the file.
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  && test -s $@ || (tail -20 $(FLOW_DIR)/picture.log; echo "no picture written"; exit 1)

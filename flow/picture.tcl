@@ -6,12 +6,11 @@ foreach lef {
 } {
   read_lef $lef_dir/$lef
 }
-read_def $::env(FLOW_DIR)/3_place.def
+read_def $::env(FLOW_DIR)/6_final.def
 
 # view
 # Supply wires and routing are left out, so that macros, cells, keep-outs and pins stay readable.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/Placement" visible true
 
