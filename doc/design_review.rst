@@ -59,7 +59,11 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        lane multiplexers at mid-height, wide M6 strap pitch over the columns,
        and a track-demand table kept from global route.
      - Global route without overflow, with the layer usage at the centre cut
-       in its run record (planned, not yet recorded).
+       in its run record. Run r06: no edge short before repair and 3 after;
+       1,056 wires on M6 across the macro band (35%), 863 on M4 across the
+       south band (94%). Not met: the detailed router left 58,357
+       violations, since the lane multiplexers gather beside the centre
+       (r07).
    * - R5
      - With synchronous reset, a region whose busy flops power up at 0 keeps
        its gate closed through reset and is never reset. A credit counter that
@@ -128,8 +132,8 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - Gated share by the project's target check
        (``scripts/check_targets.py``), 95.4% against at least 85% on a
        placement of the RTL before commit 2ba1d39, not yet run on r03.
-       Gate enable slack at both corners in the clock report (planned, no
-       clock tree yet).
+       Gate enable slack at both corners in the clock report on r06's final
+       database, and the gates' checks in the whole sign-off of r06.
    * - R11
      - With 5% OCV on about 200 ps of unshared tree, a 40 ps skew target
        becomes 60 ps, and the tap delay was taken as 60 ps instead of 66 to
@@ -138,7 +142,10 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - Skew target of 30 ps without derate. Tap delay from the trunk rate,
        325 ps of insertion in all.
      - Per-region clock report (``scripts/clock_report.tcl``) at both
-       corners (planned, not yet run, since no clock tree exists).
+       corners on r06's final database: insertion 522.3 ps at SS and
+       375.3 ps at FF, skew 104.2 and 89.7 ps with derates, 63.1 and
+       61.1 ps without. Not met: the 380 ps and 60 ps limits and the 30 ps
+       target (signoff/pending, keys clock:insertion:slow, clock:skew:slow and clock:skew:fast).
    * - R12
      - A 187 um macro band is shorter than a 187.2 um column, and abutted
        columns leave no room for the keep-outs that the floorplan check holds.

@@ -52,15 +52,20 @@ interface.
 Floorplan
 ---------
 
-The core is 501.07 x 294.84 um (1.70:1). The macros take 53,540 um2 (16 request
-buffer macros of 8.36 x 28.0 um and 32 reorder macros of 33.25 x 46.8 um), and
-the standard cells and taps of a trial placement of the depth 2 netlist took
-29,150 um2 (r02). At 56% utilization the two need 147,660 um2, which at 1.7:1
-gives the core above once it is rounded up to the site and row grid. The
-placements of r02 and r03 reach 55%. The first estimate of 460 x 271 um assumed
-about 16,000 um2 of cells, and the depth 2 netlist filled it to 66% in a trial
-placement (r02). The outline is not frozen yet. It is fixed at RTL freeze from
-the measured cell area.
+The core is 501.07 x 294.84 um (1.70:1), 147,736 um2, inside a die of
+505.39 x 299.16 um (151,192 um2) with a margin of 2.16 um. The macros take
+53,540 um2 (16 request buffer macros of 8.36 x 28.0 um and 32 reorder macros of
+33.25 x 46.8 um), and the standard cells and taps of a trial placement of the
+depth 2 netlist took 29,150 um2 (r02). At 56% utilization the two need
+147,660 um2, which at 1.7:1 gives the core above once it is rounded up to the
+site and row grid. The first estimate of 460 x 271 um assumed about
+16,000 um2 of cells, and the depth 2 netlist filled it to 66% in a trial
+placement (r02).
+
+The outline is frozen with the RTL (section RTL freeze). The placement of the
+frozen RTL (r06) measures 27,640 um2 of standard cells and taps, 55.0% of the
+core with the macros; the clock tree and the repairs bring the final layout to
+30,897 um2, 57.2%.
 
 From north to south the core has four bands. The macro band is set by the
 columns, and the height beside it is shared by the other three bands in the
@@ -132,8 +137,49 @@ and M6. Response buses rise from the channel ingress through the logic
 channels on M5 and M7 and spread east to west on M6 over all four bank rows.
 Power straps on M6 over the columns are kept at a pitch wide enough that they
 take less than 10% of those tracks. The tracks are counted from the band
-heights above, and the demand is planned. The demand at global route has not
-been recorded in a run yet, and this table is updated from it.
+heights above, and the demand is planned.
+
+Global routing of r06 gives the wires across the centre cut (x = 252.7 um, in
+the keep-out gap between the columns of ports 3 and 4), counted from the route
+guides; tracks are counted over each band's height at the layer's pitch,
+before straps and macro blockages.
+
+.. list-table:: Wires across the centre cut at global route (r06)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Band
+     - M2
+     - M4
+     - M6
+     - Planned
+   * - Macro
+     - 116 of 5,311
+     - 737 of 3,983
+     - 1,056 of 2,987 (35%)
+     - 2,130 on M6 (71%)
+   * - Middle
+     - 299 of 1,148
+     - 417 of 861
+     - 367 of 646
+     - 1,120 with the south band
+   * - South
+     - 990 of 1,223
+     - 863 of 917 (94%)
+     - 484 of 688
+     - see middle
+   * - North
+     - 4 of 506
+     - 1 of 379
+     - 3 of 284
+     - local logic
+
+The response buses do not spread over the macro band as planned: the placer
+gathers about 65% of the lane multiplexers in the logic channels beside the
+centre (r07), so the crossings concentrate there and in the south band, where
+M4 is 94% used. Global routing found tracks for every edge before repair and
+left 3 short after it; the detailed router left 58,357 violations, most of
+them at x 150 to 350 um and y 50 to 150 um (r06).
 
 Power grid
 ~~~~~~~~~~
@@ -857,6 +903,37 @@ No recorded run has yet built a clock tree or routed the block. Insertion
 delay, skew, hold with a real tree, the timing of mode ``shift``, track
 demand at global route, static IR drop, power and the full sign-off are
 therefore not measured.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b6a4787, the last change to ``rtl/`` and the
+design's file list, with ``CHANNEL_QUEUE_DEPTH`` 2. Its synthesis gives
+149,968 cells and 34,278 registers; the placement of r06 measures 27,640 um2
+of standard cells and taps and 53,540 um2 of macros. The outline that 56%
+utilization and 1.7:1 give is frozen with it:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Core
+     - Die
+   * - Width
+     - 501.07 um
+     - 505.39 um
+   * - Height
+     - 294.84 um
+     - 299.16 um
+   * - Area
+     - 147,736 um2
+     - 151,192 um2
+
+The outline was sized from the 29,150 um2 of the trial placement (r02), so the
+frozen RTL fills the core to 55.0% after placement and 57.2% in the final
+layout. A later RTL change needs a reason from a report, a review or a failing
+test, stated in its commit.
 
 Sign-off
 --------

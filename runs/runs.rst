@@ -69,3 +69,23 @@ placement reports.
      - not run
      - 80,982
      - `r05 <r05_ci_placement.rst>`_
+   * - r06
+     - 5c4b133
+     - GDS and the whole sign-off
+     - -401.6 (SS), -69.0 (FF), extracted
+     - -47.6
+     - +12.4 (SS), -0.9 (FF)
+     - 0 before repair, 3 after
+     - 58,357 router violations
+     - 84,437
+     - `r06 <r06_first_full_pass.rst>`_
+   * - r07
+     - d71ee62
+     - placement, clock tree and global routing trials
+     - +19.7 to -1,402 (placed)
+     - see record
+     - see record
+     - 0 to 317
+     - not run
+     - see record
+     - `r07 <r07_placement_trials.rst>`_

@@ -226,14 +226,14 @@ if {[info exists ::env(EXPECT_FAIL)] && $::env(EXPECT_FAIL) ne ""} {
   puts "the bad input missed $::env(EXPECT_FAIL), as it must"
   exit 0
 }
-# A miss passes only where the pending list names it (clock:insertion, clock:skew), and a listed limit that
-# is met fails, since its row must go.
+# A miss passes only where the pending list names it for this corner (clock:insertion:slow,
+# clock:skew:fast), and a listed limit that is met fails, since its row must go.
 set listed [list]
 if {[info exists ::env(CLOCK_PENDING)]} {
   set file [open $::env(CLOCK_PENDING)]
   while {[gets $file line] >= 0} {
-    if {[regexp {^(clock:\S+)} $line -> key]} {
-      lappend listed [string range $key 6 end]
+    if {[regexp {^clock:(\S+):(\S+)} $line -> key corner] && $corner eq $timing_corners} {
+      lappend listed $key
     }
   }
   close $file
