@@ -89,3 +89,13 @@ placement reports.
      - not run
      - see record
      - `r07 <r07_placement_trials.rst>`_
+   * - r08
+     - 1971ba9
+     - GDS, continuous integration
+     - -401.6 (SS), -69.0 (FF), extracted
+     - -47.6
+     - +12.4 (SS), -0.9 (FF)
+     - 3 after repair
+     - 58,357 router violations
+     - 84,437
+     - `r08 <r08_ci_full_flow.rst>`_
