@@ -1,15 +1,21 @@
 set timing_corners $::env(CORNER)
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/$::env(STAGE).odb
+source flow/rc.tcl
+# The constraints choose the port budgets' reference register by its clock arrival, so the wires come
+# before them, as in the sign-off, and the SPEF is read again after them for the loads that they set.
+proc wires {} {
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+wires
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source flow/rc.tcl
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
-}
+wires
 set block [ord::get_db_block]
 set report [open $::env(FLOW_DIR)/reports/$::env(STAGE)_clock_$::env(CORNER).txt w]
 

@@ -103,7 +103,20 @@ foreach iterm [$clock_net getITerms] {
 # The pin drives an input buffer beside it, whose wide wire runs to the branch point.
 set pin_box [[lindex [[$block findBTerm xbar_clk] getBPins] 0] getBBox]
 set pin_y [expr {max([$pin_box yMin] / double($dbu), $core_bottom)}]
-set trunk [clock_buffer clock_trunk $::env(CLOCK_TRUNK_CELL) [list [expr {$core_left + 1.0}] $pin_y] $clock_net]
+# TRUNK_REPEATERS buffers stand at even steps on the straight line between them, since the unbroken wire
+# took about 130 ps at SS (r06).
+set trunk_start [list [expr {$core_left + 1.0}] $pin_y]
+set trunk [clock_buffer clock_trunk $::env(CLOCK_TRUNK_CELL) $trunk_start $clock_net]
+set trunk_nets [list clock_trunk]
+set trunk_cells [list clock_trunk_buffer]
+for {set step 1} {$step <= $::env(TRUNK_REPEATERS)} {incr step} {
+  set share [expr {double($step) / ($::env(TRUNK_REPEATERS) + 1)}]
+  set place [list [expr {[lindex $trunk_start 0] + $share * ($branch_x - [lindex $trunk_start 0])}] \
+                  [expr {[lindex $trunk_start 1] + $share * ($branch_y - [lindex $trunk_start 1])}]]
+  set trunk [clock_buffer clock_trunk_$step $::env(CLOCK_TRUNK_CELL) $place $trunk]
+  lappend trunk_nets clock_trunk_$step
+  lappend trunk_cells clock_trunk_${step}_buffer
+}
 set branch [clock_buffer clock_branch $::env(CLOCK_TRUNK_CELL) [list $branch_x $branch_y] $trunk]
 
 # taps
@@ -139,8 +152,10 @@ dict for {tap place} $tap_places {
 # M6 and M7 take only the widths of the technology's table, and the rules forbid even multiples of the
 # minimum width, so the trunk takes the table's 0.16 um with the spacing that wide wires need.
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
-assign_ndr -ndr clock_trunk -net clock_trunk
-set_dont_touch [list clock_trunk_buffer clock_branch_buffer]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+set_dont_touch [concat $trunk_cells clock_branch_buffer]
 
 # leaf trees, then the tree from the branch point to the taps
 # The leaf trees below the taps are built first, each alone, and the tree from the branch point then
@@ -151,7 +166,7 @@ lappend tap_nets [[$block findBTerm ring_clk] getNet]
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $::env(CLOCK_BUFFERS) \
   -max_slew $::env(CLOCK_SINK_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) -no_gate_clones
 clock_tree_synthesis -clk_nets clock_branch -buf_list $::env(CLOCK_BUFFERS) \
-  -max_slew $::env(CLOCK_SINK_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) -no_gate_clones
+  -max_slew $::env(CLOCK_BRANCH_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) -no_gate_clones
 set_dont_use $::env(CLOCK_BUFFERS)
 file mkdir $::env(FLOW_DIR)/reports
 report_cts -out_file $::env(FLOW_DIR)/reports/4_cts_tree.txt

@@ -1,6 +1,6 @@
 set timing_corners {slow fast}
 source flow/libraries.tcl
-read_db $::env(FLOW_DIR)/5_route.odb
+read_db $::env(FLOW_DIR)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -23,8 +23,12 @@ CORE_MARGIN = 2.16
 # The target density is the utilization, so that the placer spreads the cells over all logic channels; at
 # 0.70 it crowded the channels beside the centre, where global routing then ran out of tracks (r06).
 PLACE_DENSITY = 0.56
-# ratio of routing demand to capacity that the placer's swelling of cells aims at
-PLACE_ROUTABILITY_TARGET = 1.0
+# ratio of routing demand to capacity that the placer's swelling of cells aims at; at 1.0 the detailed
+# router left 58,357 violations (r06), at 0.8 it left 2,828 (r09)
+PLACE_ROUTABILITY_TARGET = 0.8
+# share of each signal layer's tracks that placement and global routing hold back for pin access and vias;
+# at 0.2 global routing left 1,298 gcell edges short of tracks (r09), so none is held back
+ROUTE_LAYER_ADJUSTMENT = 0
 # Fences hold each region to its strip during global placement (1) or not (0); FENCE_GAP is the free lane
 # between neighbouring fences, um. With fences the crossbars' paths missed by about 110 ps after the clock
 # tree (r06), so they are off.
@@ -49,6 +53,10 @@ CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_SL
 CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CLOCK_SINK_SLEW = 55
+# slew aim of the tree from the branch point to the taps, whose sinks are the gates and tap buffers
+CLOCK_BRANCH_SLEW = 55
+# buffers on the trunk between the pin's buffer and the branch point
+TRUNK_REPEATERS = 0
 CLOCK_RC_LAYER = M5
 CLOCK_MAX_SKEW = 20
 
@@ -67,23 +75,33 @@ ROUTE_REPAIR_ROUNDS = 3
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 7200
 
+# ECO on the routed database
+# Rounds of repair on extracted wires, each routed in detail again; margins in ps; the time limit in s
+# holds for all the rounds' detailed routes together. With no round the routed database passes unchanged
+# (the layout of r09).
+ECO_ROUNDS = 0
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 20
+ECO_TIME_LIMIT = 3600
+
 # final
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
-export PLACE_DENSITY PLACE_ROUTABILITY_TARGET FENCES FENCE_GAP FENCE_UNITS SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
-export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_MAX_SKEW
+export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT FENCES FENCE_GAP FENCE_UNITS SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
+export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS CLOCK_MAX_SKEW
 export SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
-export ROUTE_TIME_LIMIT FILL_CELLS
+export ROUTE_TIME_LIMIT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TIME_LIMIT FILL_CELLS
 
-.PHONY: floorplan scan place cts route final picture congestion check-floorplan
+.PHONY: floorplan scan place cts route eco final picture congestion check-floorplan
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 picture: doc/layout.png
 congestion: $(FLOW_DIR)/reports/congestion.rpt
@@ -127,7 +145,10 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/bands.tcl flow/
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/bands.tcl
 	$(call run_stage,route)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl flow/clock_report.tcl
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl
+	$(call run_stage,eco)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl flow/clock_report.tcl
 	$(call run_stage,final)
 	$(call corner_reports,6_final,SPEF=$(FLOW_DIR)/6_final.spef)
 

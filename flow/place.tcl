@@ -10,6 +10,11 @@ if {$::env(FENCES)} {
   source flow/regions.tcl
 }
 
+# The placer's routability mode and the global router share the layers' capacity adjustment.
+if {$::env(ROUTE_LAYER_ADJUSTMENT) > 0} {
+  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+}
+
 # first placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
@@ -22,6 +27,8 @@ if {$::env(FENCES)} {
 source flow/stitch.tcl
 
 # ports and electrical repair
+# Every port keeps its own buffer through the later repairs, which else took some out (r06 sign-off).
+set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
