@@ -172,7 +172,10 @@ file mkdir $::env(FLOW_DIR)/reports
 report_cts -out_file $::env(FLOW_DIR)/reports/4_cts_tree.txt
 
 # timing against the tree
-# Port budgets follow the tree's mean arrival, so the constraints are read again once it is built.
+# Port budgets follow the tree's mean arrival, so the constraints are read again once it is built. They
+# choose the budgets' reference register by its clock arrival, so the wires are estimated before them, and
+# again after them for the loads that they set.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -1,5 +1,6 @@
 set timing_corners {slow fast}
 source flow/libraries.tcl
+source tools/pnr.tcl
 read_db $::env(FLOW_DIR)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -14,7 +15,7 @@ check_placement -verbose -report_file_name $report_dir/6_final_placement.txt
 
 # wiring
 # Opens, dead ends and rings by metal alone; the count goes to the layout check.
-set faults [check_wiring]
+set faults [count_wiring_faults]
 set file [open $report_dir/6_final_counts.txt w]
 puts $file "wiring $faults"
 close $file
@@ -29,7 +30,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $::env(FLOW_DIR)/6_final.v
 # parasitics
 # Shorts and opens that routing left are counted by the router and the wiring check, and the layout check
 # judges those counts, so extraction keeps its result despite them.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/6_final.spef
 report_design_area > $report_dir/6_final_area.txt
 puts [exec cat $report_dir/6_final_area.txt]

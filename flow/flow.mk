@@ -29,6 +29,8 @@ PLACE_ROUTABILITY_TARGET = 0.8
 # share of each signal layer's tracks that placement and global routing hold back for pin access and vias;
 # at 0.2 global routing left 1,298 gcell edges short of tracks (r09), so none is held back
 ROUTE_LAYER_ADJUSTMENT = 0
+# sites kept free on each side of every response lane cell in placement
+LANE_PADDING = 0
 # Fences hold each region to its strip during global placement (1) or not (0); FENCE_GAP is the free lane
 # between neighbouring fences, um. With fences the crossbars' paths missed by about 110 ps after the clock
 # tree (r06), so they are off.
@@ -77,8 +79,8 @@ ROUTE_TIME_LIMIT = 7200
 
 # ECO on the routed database
 # Rounds of repair on extracted wires, each routed in detail again; margins in ps; the time limit in s
-# holds for all the rounds' detailed routes together. With no round the routed database passes unchanged
-# (the layout of r09).
+# holds for all the rounds' detailed routes together. On the crowded layout of r10 both rounds brought
+# router violations and were taken back, so none is run; the stage then only mends the router's markers.
 ECO_ROUNDS = 0
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 20
@@ -89,7 +91,7 @@ FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERx
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
-export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT FENCES FENCE_GAP FENCE_UNITS SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
+export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
 export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS CLOCK_MAX_SKEW
 export SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
 export ROUTE_TIME_LIMIT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TIME_LIMIT FILL_CELLS
@@ -133,7 +135,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/libraries.tcl flo
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
 	$(call run_stage,scan)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl flow/stitch.tcl flow/bands.tcl flow/regions.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl tools/pnr.tcl flow/stitch.tcl flow/bands.tcl flow/regions.tcl
 	$(call run_stage,place)
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
@@ -142,13 +144,13 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/bands.tcl flow/
 	$(call run_stage,cts)
 	$(call corner_reports,4_cts)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/bands.tcl
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl tools/pnr.tcl flow/bands.tcl
 	$(call run_stage,route)
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl tools/pnr.tcl
 	$(call run_stage,eco)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl flow/clock_report.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl tools/pnr.tcl flow/clock_report.tcl
 	$(call run_stage,final)
 	$(call corner_reports,6_final,SPEF=$(FLOW_DIR)/6_final.spef)
 

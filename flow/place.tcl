@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source tools/pnr.tcl
 read_db $::env(FLOW_DIR)/2_scan.odb
 read_sdc $::env(FLOW_SDC)
 source flow/rc.tcl
@@ -15,6 +16,13 @@ if {$::env(ROUTE_LAYER_ADJUSTMENT) > 0} {
   set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 }
 
+# Free sites beside the response lanes' cells, where the detailed router's violations gather (r09)
+if {$::env(LANE_PADDING) > 0} {
+  set lane_cells [get_cells -quiet u_port*.u_lane*]
+  puts "place: $::env(LANE_PADDING) sites of padding beside [llength $lane_cells] lane cells"
+  set_placement_padding -instances $lane_cells -left $::env(LANE_PADDING) -right $::env(LANE_PADDING)
+}
+
 # first placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
@@ -28,7 +36,7 @@ source flow/stitch.tcl
 
 # ports and electrical repair
 # Every port keeps its own buffer through the later repairs, which else took some out (r06 sign-off).
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design

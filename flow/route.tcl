@@ -1,10 +1,14 @@
 set timing_corners {slow fast}
 source flow/libraries.tcl
+source tools/pnr.tcl
 read_db $::env(FLOW_DIR)/4_cts.odb
+source flow/rc.tcl
+# The constraints choose the port budgets' reference register by its clock arrival, so the wires are
+# estimated before they are read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source flow/rc.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
 source flow/bands.tcl
 set report_dir $::env(FLOW_DIR)/reports
@@ -79,20 +83,46 @@ puts [exec cat $report_dir/5_route_global_slack.txt]
 
 # repairs on the global routes
 # New buffers are timed on estimates until their nets are routed, so repair and rerouting alternate for a
-# few rounds.
+# few rounds. A round after the first is a trial, taken back with its wiring if it leaves the setup WNS
+# worse or more edges short, since a third round lost 392 ps in r09.
+set kept_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set kept_edges $edges
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+  if {$round > 1} {
+    trial_begin
+    file delete $congestion.kept
+    if {[file exists $congestion]} {
+      file copy -force $congestion $congestion.kept
+    }
+  }
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    detailed_placement
+  detailed_placement
   file delete $congestion
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
   set edges [overflow $congestion]
+  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
   puts [format "route: repair round %d, %d gcell edges short, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-    $round $edges [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    $round $edges $wns [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {$round > 1 && ($wns < $kept_wns || $edges > $kept_edges)} {
+    trial_end 0
+    file delete $congestion
+    if {[file exists $congestion.kept]} {
+      file rename -force $congestion.kept $congestion
+    }
+    set edges $kept_edges
+    puts [format "route: repair round %d taken back, setup WNS %.1f ps kept" $round $kept_wns]
+    break
+  }
+  if {$round > 1} {
+    trial_end 1
+    file delete $congestion.kept
+  }
+  set kept_wns $wns
+  set kept_edges $edges
 }
 report_worst_slack -max -digits 1 >> $report_dir/5_route_global_slack.txt
 report_tns -digits 1 >> $report_dir/5_route_global_slack.txt
