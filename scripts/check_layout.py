@@ -3,9 +3,9 @@
 
 Each figure below must be clean, or stand in the pending list under its key with a reason:
 
-    layout:overflow           gcell edges short of tracks after global routing (5_route_counts.txt)
-    layout:router_violations  violations that the detailed router left (5_route_counts.txt)
-    layout:antennas           antenna violations after detailed routing (5_route_counts.txt)
+    layout:overflow           gcell edges short of tracks after global routing (5_eco_counts.txt)
+    layout:router_violations  violations that the detailed router left after the ECO (5_eco_counts.txt)
+    layout:antennas           antenna violations after the ECO's routing (5_eco_counts.txt)
     layout:wiring             opens, dead ends and rings in the final wiring (6_final_counts.txt)
     layout:setup_slow         setup WNS at the slow corner on extracted wires (6_final_clock_slow.txt)
     layout:setup_fast         setup WNS at the fast corner (6_final_clock_fast.txt)
@@ -71,7 +71,7 @@ def main():
 
     figures = {}
     errors = []
-    for name, keys in (("5_route_counts.txt", ("overflow", "router_violations", "antennas")),
+    for name, keys in (("5_eco_counts.txt", ("overflow", "router_violations", "antennas")),
                        ("6_final_counts.txt", ("wiring",))):
         try:
             counts = read_counts(report(name))

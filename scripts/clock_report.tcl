@@ -2,17 +2,23 @@
 set timing_corners $::env(CLOCK_CORNER)
 source flow/libraries.tcl
 read_db $::env(CLOCK_DB)
+source flow/rc.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+# The constraints choose the port budgets' reference register by its clock arrival, so the wires come
+# before them, as in the sign-off, and the SPEF is read again after them for the loads that they set.
+proc wires {} {
+  if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+wires
 # The constraints' port budgets follow the tree only once the tree is declared built.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
-source flow/rc.tcl
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_SPEF)]} {
-  read_spef $::env(CLOCK_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+wires
 
 # clock sinks by region
 # Each flop and macro clock pin is traced back through buffers, inverters and at most one regional gate to
