@@ -59,11 +59,11 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        lane multiplexers at mid-height, wide M6 strap pitch over the columns,
        and a track-demand table kept from global route.
      - Global route without overflow, with the layer usage at the centre cut
-       in its run record. Run r06: no edge short before repair and 3 after;
-       1,056 wires on M6 across the macro band (35%), 863 on M4 across the
-       south band (94%). Not met: the detailed router left 58,357
-       violations, since the lane multiplexers gather beside the centre
-       (r07).
+       in its run record. Run r10: no edge short before repair and 1 after;
+       1,119 wires on M6 across the macro band (37%), 811 on M4 across the
+       south band (88%). Not met: the detailed router left 2,355 violations
+       beside the centre, where the lane multiplexers gather (r07, r10),
+       against 58,357 in r06.
    * - R5
      - With synchronous reset, a region whose busy flops power up at 0 keeps
        its gate closed through reset and is never reset. A credit counter that
@@ -142,10 +142,11 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - Skew target of 30 ps without derate. Tap delay from the trunk rate,
        325 ps of insertion in all.
      - Per-region clock report (``scripts/clock_report.tcl``) at both
-       corners on r06's final database: insertion 522.3 ps at SS and
-       375.3 ps at FF, skew 104.2 and 89.7 ps with derates, 63.1 and
-       61.1 ps without. Not met: the 380 ps and 60 ps limits and the 30 ps
-       target (signoff/pending, keys clock:insertion:slow, clock:skew:slow and clock:skew:fast).
+       corners on r10's final database: insertion 526.3 ps at SS and
+       366.1 ps at FF, skew 101.0 and 79.3 ps with derates, 59.7 and
+       50.7 ps without. Not met: the 380 ps limit at SS, the 60 ps limit and
+       the 30 ps target (signoff/pending, keys clock:insertion:slow,
+       clock:skew:slow and clock:skew:fast).
    * - R12
      - A 187 um macro band is shorter than a 187.2 um column, and abutted
        columns leave no room for the keep-outs that the floorplan check holds.

@@ -139,12 +139,12 @@ Power straps on M6 over the columns are kept at a pitch wide enough that they
 take less than 10% of those tracks. The tracks are counted from the band
 heights above, and the demand is planned.
 
-Global routing of r06 gives the wires across the centre cut (x = 252.7 um, in
+Global routing of r10 gives the wires across the centre cut (x = 252.7 um, in
 the keep-out gap between the columns of ports 3 and 4), counted from the route
 guides; tracks are counted over each band's height at the layer's pitch,
 before straps and macro blockages.
 
-.. list-table:: Wires across the centre cut at global route (r06)
+.. list-table:: Wires across the centre cut at global route (r10)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -154,32 +154,34 @@ before straps and macro blockages.
      - M6
      - Planned
    * - Macro
-     - 116 of 5,311
-     - 737 of 3,983
-     - 1,056 of 2,987 (35%)
+     - 85 of 5,311
+     - 739 of 3,983
+     - 1,119 of 2,987 (37%)
      - 2,130 on M6 (71%)
    * - Middle
-     - 299 of 1,148
-     - 417 of 861
-     - 367 of 646
+     - 347 of 1,148
+     - 410 of 861
+     - 384 of 646
      - 1,120 with the south band
    * - South
-     - 990 of 1,223
-     - 863 of 917 (94%)
-     - 484 of 688
+     - 980 of 1,223
+     - 811 of 917 (88%)
+     - 464 of 688
      - see middle
    * - North
-     - 4 of 506
-     - 1 of 379
-     - 3 of 284
+     - 45 of 506
+     - 15 of 379
+     - 1 of 284
      - local logic
 
 The response buses do not spread over the macro band as planned: the placer
-gathers about 65% of the lane multiplexers in the logic channels beside the
-centre (r07), so the crossings concentrate there and in the south band, where
-M4 is 94% used. Global routing found tracks for every edge before repair and
-left 3 short after it; the detailed router left 58,357 violations, most of
-them at x 150 to 350 um and y 50 to 150 um (r06).
+gathers most of the lane multiplexers in the logic channels beside the centre
+(r07), so the crossings concentrate there and in the south band, where M4 is
+88% used. With the placer aiming at 0.8 of the routing capacity, global
+routing finds tracks for every edge before its repairs and leaves one short
+after them; the detailed router leaves 2,355 violations, most of them at x
+150 to 350 um and y 100 to 200 um (r10), against 58,357 with the placer
+aiming at full capacity (r06).
 
 Power grid
 ~~~~~~~~~~

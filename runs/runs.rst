@@ -99,3 +99,23 @@ placement reports.
      - 58,357 router violations
      - 84,437
      - `r08 <r08_ci_full_flow.rst>`_
+   * - r09
+     - 4d7f6b8
+     - GDS and the whole sign-off
+     - -149.8 (SS), +118.6 (FF), extracted
+     - -25.2
+     - -20.6 (SS), -23.8 (FF)
+     - 1 before repair, 1 after
+     - 2,828 router violations
+     - 84,775
+     - `r09 <r09_routability.rst>`_
+   * - r10
+     - fa5d012
+     - GDS, continuous integration
+     - -185.7 (SS), +121.0 (FF), extracted
+     - -37.8
+     - +32.6 (SS), +10.5 (FF)
+     - 0 before repair, 1 after
+     - 2,355 router violations, 2,287 after mending
+     - 84,837
+     - `r10 <r10_port_budgets.rst>`_
