@@ -11,54 +11,67 @@ gates.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of r06 (cells and macros, nets hidden).
-Figures come from the records in [runs/](runs/runs.rst): r06 is the first full
-pass to GDS and the whole sign-off run on commit 5c4b133's flow, r07 the
-placement and clock trials that chose its settings, r05 the CI run of commit
-c0b0a17, r04 the depth script on 551c2d1, r01 the first synthesis on 45eadd8.
+The picture shows the final layout of r10, which the committed flow builds
+(cells and macros, nets hidden). Figures come from the records in
+[runs/](runs/runs.rst): r10 is the flow of commit fa5d012 to GDS, repeated
+exactly by its CI run; r09 the flow of commit 4d7f6b8 to GDS and the whole
+sign-off run on that layout; r06 the first full pass; r07 the placement and
+clock trials; r05 the CI run of commit c0b0a17; r04 the depth script on
+551c2d1; r01 the first synthesis on 45eadd8. Figures of a later commit than
+their run's are unchanged by it, since only documents and the pending list
+changed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform random 64-byte reads | at least 2.4 reads per cycle | 2.611 (depth 2), 2.597 (9), 2.580 (14) | r05, r04 |
-| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS +19.7 ps with ideal clocks | r06 |
-| Clock period at SS, routed | 833 ps, SIGNOFF PASS | WNS -401.6 ps (SS), -69.0 ps (FF) in the flow; -384.0 ps (SS), -62.2 ps (FF) in sign-off | r06 |
-| Hold | no violation at either corner | +12.4 ps (SS), -0.9 ps (FF) in the flow; -3.4 ps (SS), -18.6 ps (FF) in sign-off | r06 |
-| Cells | about 85,000 | 149,968 at depth 2 (173,305 at depth 9) | r06, r01 |
+| Throughput, uniform random 64-byte reads | at least 2.4 reads per cycle | 2.611 (depth 2), 2.597 (9), 2.580 (14) | r09 sign-off, r04 |
+| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS -0.7 ps with ideal clocks | r10 (placement of r09) |
+| Clock period at SS, routed | 833 ps, SIGNOFF PASS | flow: WNS -185.7 ps (SS), +121.0 ps (FF) on extracted wires (r10); sign-off on r09's layout: -143.7 ps at SS, met at TT and FF | r10, r09 |
+| Hold | no violation at either corner | flow: +32.6 ps (SS), +10.5 ps (FF) (r10); sign-off on r09's layout: -24.5 ps (SS), -23.4 ps (TT), -28.3 ps (FF) at the ports | r10, r09 |
+| Cells | about 85,000 | 149,968 at depth 2 (173,305 at depth 9) | r10, r01 |
 | Channel queue depth | nearest 85,000 cells within 2 to 14 | 2 | r01 |
-| Utilization | 56% | 55.0% placed, 57.2% final | r06 |
+| Utilization | 56% | 54.9% placed, 57% final (84,837 um2 with macros) | r10 |
 | Outline | about 1.7:1, fixed at RTL freeze | frozen: core 501.07 x 294.84 um (147,736 um2), die 505.39 x 299.16 um (151,192 um2) | r06 |
-| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r05 |
-| SLVT share of cells | at most 32% | 0.1% placed | r05 |
+| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r10 |
+| SLVT share of cells | at most 32% | 0.1% placed | r10 |
 | Latency, port to channel | at most 9 cycles | 8 (`test=latency`) | r05 |
 | Latency, channel to port once the tag is next | at most 8 cycles | 6 by the bench's count, 7 counted from the beat's own arrival | r05 |
-| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of 2,138 or 2,139 flops and 56 in the ring chain, shift simulation passes | r05 |
-| Equivalence of the flow's last netlist | proved | EQUIVALENT (final netlist, scan_en held at 0) | r06 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r05 |
+| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of up to 2,139 flops and 56 in the ring chain, shift simulation passes | r10 |
+| Equivalence of the flow's last netlist | proved | EQUIVALENT (final netlist, scan_en held at 0) | r10 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r09 sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | r05 |
-| Insertion delay at SS | at most 380 ps | 522.3 ps (375.3 ps at FF) | r06 |
-| Skew | at most 60 ps with derates, 30 ps target without | 104.2 ps with derates, 63.1 ps without (SS); 89.7 and 61.1 ps (FF) | r06 |
-| Global routing | no overflow | 0 edges short before repair, 3 after | r06 |
-| Detailed routing | no router violation | 58,357 violations, 53 wiring faults | r06 |
-| IR drop | at most 2% per rail from the bump array | the sign-off's ir check had not reported when this README was written | r06 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not signed off; the whole run had not ended when this README was written (see Status) | r06 |
+| Insertion delay at SS | at most 380 ps | 526.3 ps (366.1 ps at FF) | r10 |
+| Skew | at most 60 ps with derates, 30 ps target without | 101.0 ps with derates, 59.7 ps without (SS); 79.3 and 50.7 ps (FF) | r10 |
+| Global routing | no overflow | 0 edges short before repair, 1 after | r10 |
+| Detailed routing | no router violation | 2,287 violations after mending, 61 wiring faults | r10 |
+| IR drop | at most 2% per rail from the bump array | 22.3% (VDD), 32.3% (VSS) | r09 sign-off |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: the whole run of r09 fails slack, electrical, parasitics, ir, lvs and drc, and had not ended when this README was written (see Status) | r09 |
 
 ## Status
 
-The design is **not signed off**. The whole `signoff` command was started once,
-on the routed layout of r06, in both modes at both corners (`-j 2`, about
-47 GB of memory in the machine). After 8,326 s it had passed lock, size,
-design, equiv, rtl, bench, placement, coverage, gatesim, power, grid,
-crossings, mutants, corners and macros; it had failed structure only on the
-two scan port rows of signoff/pending, which have since been removed, and
-failed slack (setup -384.0 ps at SS, -62.2 ps at FF; hold -18.6 ps at FF from
-`port_req_data` into the ingress registers), electrical (698 pins over the slew
-limit at SS, three ports without a buffer) and parasitics (one open net). Its
-drc check was still running over the layout's windows, and routing, clocks,
-sdc, constrained, exceptions, ir, levels, goals and faults had not reported,
-when this README was written; they are not judged here. Every miss seen so far
-stands in [signoff/pending](signoff/pending) with its figure. CI runs the flow to GDS,
-the function checks and the early checks of the sign-off command, and the
-project's own checks, which give SIGNOFF PARTIAL, never PASS.
+The design is **not signed off**. The whole `signoff` command ran once more,
+on the routed layout of r09 (commit 4d7f6b8's flow), in both modes at all
+corners (`-j 3`). After 9,679 s it had passed lock, size, design, structure,
+bench, coverage, placement, equiv, rtl, gatesim, mutants, crossings, grid,
+power, macros and corners, and failed slack (setup -143.7 ps at SS; hold
+-24.5 to -28.3 ps at the ports), electrical (232 pins over the slew limit at
+SS), parasitics (one open net), ir (22.3% and 32.3% static drop), lvs (431
+shorts, 1 open) and drc (9 rules, at the crowded centre). Routing, clocks,
+sdc, constrained, exceptions, levels, goals and faults had not reported when
+this README was written: the sign-off's port audit of mode func at SS had
+covered 2,850 of 6,433 port bits after an hour, and the other checks waited
+behind it. Those checks are not judged here; the early sign-off on the placed
+DEF, which CI runs, passes sdc, constrained and exceptions. Every miss seen
+stands in [signoff/pending](signoff/pending) with its figure. CI runs the flow
+to GDS, the function checks and the early checks of the sign-off command, and
+the project's own checks, which give SIGNOFF PARTIAL, never PASS.
+
+The committed flow (r10) differs from r09's layout: its clock tree and route
+stages estimate the wires before reading the constraints, which choose the
+port budgets' reference register by its clock arrival, and hold is then met at
+both corners in the flow's reading; repair rounds on the global routes that
+lose are taken back; the router's markers are mended. Its layout has not been
+through the whole sign-off, so the sign-off rows of signoff/pending give
+r09's figures.
 
 RTL freeze is declared at commit b6a4787 (specification, section RTL freeze),
 with the outline above. A later RTL change needs a reason from a report, a
@@ -69,7 +82,7 @@ at its planned size, the self-checking bench (eleven runs), its mutant and
 coverage checks (in CI), the constraints of both modes, the flow from
 synthesis to GDS as make stages with checkpoints (scan swap and stitching,
 placement, the planned trunk with twelve regional gates and leaf trees, global
-and detailed routing, antenna check, fill, extraction, merged GDS),
+and detailed routing, ECO stage, fill, extraction, merged GDS),
 equivalence of the final netlist, the bump array of the supply, and the
 project's checks of the floorplan, scan chains, gating share, Vt mix,
 utilization, four-state reset, per-region clock tree and routed layout, each
@@ -77,28 +90,38 @@ seen to fail on its bad input in tests/cases.
 
 Open:
 - Routing does not close: the placer gathers the lane multiplexers of all
-  ports beside the centre (r07), where the response buses from all eight
-  channels meet. Global routing leaves 3 edges short after repair, the
-  detailed router 58,357 violations, and the channel-to-lane paths miss
-  setup by up to 401.6 ps at SS on extracted wires. Fences that hold each
-  region or only the lanes to its strip, as the plan places them, overflowed
-  global routing further (r07). Closing needs a change of the response
-  crossbar's placement or pipelining, with its reason from these reports.
-- The clock tree misses the 380 ps insertion limit (522.3 ps at SS) and the
-  60 ps skew limit (104.2 ps with derates): the trunk and the tree from the
-  branch point take about 300 ps, and each leaf tree of 3,111 flops about
-  150 ps in four levels.
+  ports in the logic channels beside the centre, where the response buses
+  from all eight channels meet. Global routing finds tracks for every edge
+  before repair and leaves one short after it; the detailed router leaves
+  2,287 violations there (r10), and the channel-to-lane paths miss setup by up
+  to 185.7 ps at SS on extracted wires. Two free sites beside each lane cell
+  cut the violations to 1,691 and the worst slack to -111.1 ps, but lost total
+  slack and clock insertion (r10, not taken). Closing needs a change of the
+  response crossbar's placement or pipelining, with its reason from these
+  reports.
+- Repair on extracted wires gains nothing yet: on this crowded layout every
+  round brought new router violations and was taken back (r10).
+- The clock tree misses the 380 ps insertion limit at SS (526.3 ps) and the
+  60 ps skew limit (101.0 ps with derates): the trunk to the branch point
+  takes about 175 ps and the tree from the branch point to the taps about
+  200 ps in four or five levels; trunk repeaters and a looser slew aim gained
+  at most 15 ps (r09).
+- The static drop is 22.3% on VDD and 32.3% on VSS (r09 sign-off), against
+  2%, at 434 mW; the grid and its feed are not yet analysed.
+- The sign-off's hold misses at the ports (r09) come from that layout's port
+  budgets, mended in the flow since (r10) but not yet signed off. The
+  sign-off's own port check (clocks: registers on port paths near the mean
+  arrival) has not reported; in r10 the output queue registers of ports 1, 3,
+  5 and 6 are clocked about 50 ps before the port budgets' reference.
+- The whole sign-off run of r09 had not ended when this README was written
+  (see above).
 - The cell count is 1.76 times the specification's estimate of 85,000 at the
   smallest accepted depth (signoff/pending, key `cells`). The registers set
   the count, and nothing was cut to reach it. The locked limits state
   `cells = 170000`, which differs from the specification's 85,000.
-- The whole sign-off run of r06 had not ended when this README was written
-  (see above); its verdict and any misses of the checks still running are
-  not recorded yet.
-- Regional gate enable slacks on r06's final database (clock report): at SS
-  setup 27.7 to 94.9 ps and hold 182.0 to 471.6 ps; at FF setup at least
-  204.8 ps and hold at least 102.9 ps. The gated share was last measured on
-  the placement of r05 (95.2%).
+- Regional gate enable slacks on r10's final database (clock report): at SS
+  setup 24.8 to 96.7 ps and hold 177.5 to 492.0 ps; at FF setup 240.9 to
+  394.7 ps and hold 94.5 to 277.8 ps.
 - The Murphi models (`make model`) pass under the current rules and fail, as
   expected, under the former write rule, pair enable and change rule; they
   are cut down to two ports, as doc/models.rst states.
@@ -114,11 +137,11 @@ Open:
 | `make ci` | The test command: the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow to GDS, the early sign-off on the placed DEF, the floorplan, target, scan, bump array, layout and clock checks against signoff/pending, equivalence of the final netlist with the RTL, and the four-state runs (about an hour at 8 threads) |
 | `make bench` | The bench's runs in Verilator, outside the sign-off command |
 | `make depth` | The workload at channel queue depths 2, 9 and 14 |
-| `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make route`, `make final` | Flow stages, each leaving a checkpoint under `build/`; `make final` also streams the GDS |
+| `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | Flow stages, each leaving a checkpoint under `build/`; `make final` also streams the GDS |
 | `make picture` | The layout picture of the final design |
 | `make clock-report`, `make check-layout` | The per-region clock report at both corners and the routed layout's check |
 | `make model` | The Murphi models (outside CI, needs the `rumur` package) |
-| `make signoff` | The whole sign-off run on the final layout (about two hours, and most of the machine's memory) |
+| `make signoff` | The whole sign-off run on the final layout (over three hours at `-j 3`, and most of the machine's memory) |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the four tools listed in [tools/README.rst](tools/README.rst): synthesis, place
