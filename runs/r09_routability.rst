@@ -208,9 +208,10 @@ had not reported when this record was written.
        stock blocks break too are not judged
    * - routing, clocks, sdc, constrained, exceptions, levels, goals, faults,
        record
-     - not reported when this record was written: the port audit of mode
-       func at SS had reached about 2,850 of the 6,433 port bits after an
-       hour, and the routing check waited for memory behind it
+     - not reported when this record was written: after about 2 h 10 min
+       the port audit of mode func at SS had passed all 6,433 port bits once
+       and about 1,500 in a second pass, and the routing check waited for
+       memory behind it; the run was stopped with the session, unfinished
 
 The misses stand in signoff/pending with these figures, under their sign-off
 keys. The hold misses come from this layout's port budgets, which its clock

@@ -12,7 +12,9 @@ folder of its own; the final and ECO stages were then run again from the
 same routed database with the procedures of tools/pnr.tcl and gave the same
 final DEF. The continuous integration command, run on a clean clone of
 commit fa5d012 with an empty HOME, repeated every figure below and passed
-(exit 0 in 3,336 s, beside the whole sign-off of r09).
+(exit 0 in 3,336 s, beside the whole sign-off of r09); that of commit
+dac109e, which changed only documents, the pending list's sign-off rows and
+the sign-off target's core count, passed too (exit 0 in 2,352 s).
 
 Stages
 ------

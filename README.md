@@ -58,8 +58,9 @@ SS), parasitics (one open net), ir (22.3% and 32.3% static drop), lvs (431
 shorts, 1 open) and drc (9 rules, at the crowded centre). Routing, clocks,
 sdc, constrained, exceptions, levels, goals and faults had not reported when
 this README was written: the sign-off's port audit of mode func at SS had
-covered 2,850 of 6,433 port bits after an hour, and the other checks waited
-behind it. Those checks are not judged here; the early sign-off on the placed
+been through all 6,433 port bits once and a quarter of them again after more
+than two hours, and the other checks waited behind it; the run did not end
+within the session. Those checks are not judged here; the early sign-off on the placed
 DEF, which CI runs, passes sdc, constrained and exceptions. Every miss seen
 stands in [signoff/pending](signoff/pending) with its figure. CI runs the flow
 to GDS, the function checks and the early checks of the sign-off command, and
