@@ -87,7 +87,11 @@ ECO_HOLD_MARGIN = 20
 ECO_TIME_LIMIT = 3600
 
 # final
-FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+# Gaps are filled with decoupling cells first, then with the filler cells of two and one sites. With the
+# filler cells alone the layout held 1.94 million instances, 1.85 million of them fillers, and the final
+# database was 958 MB (r10); with the decoupling cells the fill is 348,000 instances, and the database read
+# from the DEF 384 MB (r11).
+FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
