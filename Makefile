@@ -34,8 +34,9 @@ ci-early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off, outside continuous integration
-# Three cores keep its tools within the machine's memory at about 150,000 cells (r09).
-SIGNOFF_CORES ?= 3
+# With three cores the timing sessions of one mode held every worker while that mode's port audit ran, so
+# the other mode's audit waited behind it (r11); with five the two audits run side by side.
+SIGNOFF_CORES ?= 5
 signoff: $(FLOW_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 

@@ -1,8 +1,9 @@
 # The bump points are generated from the floorplan's grid (make power-sources).
 include = ["signoff/wolin_mxb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-# about 150,000 cells: every tool gets three times its usual time
-patience = 3
+# about 150,000 cells: every tool gets six times its usual time, since the port audit of one mode takes
+# about 3.2 h (r11) and three times would stop it at 3 h
+patience = 6
 
 [files]
 synth = "build/synth/wolin_mxb.v"
