@@ -119,3 +119,13 @@ placement reports.
      - 2,355 router violations, 2,287 after mending
      - 84,837
      - `r10 <r10_port_budgets.rst>`_
+   * - r11
+     - 6f41219
+     - GDS, continuous integration, sign-off runs stopped before their end
+     - -186.0 (SS), +121.2 (FF), extracted; sign-off -173.4 (SS)
+     - -37.9; sign-off -44.4
+     - +32.6 (SS), +10.8 (FF); sign-off met
+     - 0 before repair, 1 after
+     - 2,287 router violations after mending; sign-off 2,530 markers
+     - 84,837
+     - `r11 <r11_fill_and_signoff_time.rst>`_

@@ -11,68 +11,78 @@ gates.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of r10, which the committed flow builds
+The picture shows the final layout of r11, which the committed flow builds
 (cells and macros, nets hidden). Figures come from the records in
-[runs/](runs/runs.rst): r10 is the flow of commit fa5d012 to GDS, repeated
-exactly by its CI run; r09 the flow of commit 4d7f6b8 to GDS and the whole
-sign-off run on that layout; r06 the first full pass; r07 the placement and
-clock trials; r05 the CI run of commit c0b0a17; r04 the depth script on
-551c2d1; r01 the first synthesis on 45eadd8. Figures of a later commit than
-their run's are unchanged by it, since only documents and the pending list
-changed.
+[runs/](runs/runs.rst): r11 is the flow of commit 6f41219 to GDS, repeated
+exactly by its CI run, and the sign-off runs on that layout; r10 the flow of
+commit fa5d012, whose layout r11 shares up to the fill; r09 the flow of commit
+4d7f6b8 and the first whole sign-off run; r06 the first full pass; r07 the
+placement and clock trials; r05 the CI run of commit c0b0a17; r04 the depth
+script on 551c2d1; r01 the first synthesis on 45eadd8. Figures of a later
+commit than their run's are unchanged by it, since only documents, the
+pending list and the sign-off's time-out and core count changed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, uniform random 64-byte reads | at least 2.4 reads per cycle | 2.611 (depth 2), 2.597 (9), 2.580 (14) | r09 sign-off, r04 |
-| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS -0.7 ps with ideal clocks | r10 (placement of r09) |
-| Clock period at SS, routed | 833 ps, SIGNOFF PASS | flow: WNS -185.7 ps (SS), +121.0 ps (FF) on extracted wires (r10); sign-off on r09's layout: -143.7 ps at SS, met at TT and FF | r10, r09 |
-| Hold | no violation at either corner | flow: +32.6 ps (SS), +10.5 ps (FF) (r10); sign-off on r09's layout: -24.5 ps (SS), -23.4 ps (TT), -28.3 ps (FF) at the ports | r10, r09 |
-| Cells | about 85,000 | 149,968 at depth 2 (173,305 at depth 9) | r10, r01 |
+| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS -0.7 ps with ideal clocks | r11 (placement of r09) |
+| Clock period at SS, routed | 833 ps, SIGNOFF PASS | sign-off: -173.4 ps at SS in mode func (1,414 endpoints, 1,256 of them output queue registers behind `port_rsp_ready`), met at TT (+47.4 ps), FF (+109.5 ps) and in mode shift; flow: -186.0 ps (SS), +121.2 ps (FF) on extracted wires | r11 sign-off, r11 |
+| Hold | no violation at either corner | sign-off: met in both modes, +35.9 ps (SS), +22.6 ps (TT), +4.8 ps (FF); flow: +32.6 ps (SS), +10.8 ps (FF) | r11 sign-off, r11 |
+| Cells | about 85,000 | 149,968 at depth 2 (173,305 at depth 9) | r11, r01 |
 | Channel queue depth | nearest 85,000 cells within 2 to 14 | 2 | r01 |
-| Utilization | 56% | 54.9% placed, 57% final (84,837 um2 with macros) | r10 |
+| Utilization | 56% | 54.9% placed, 57% final (84,837 um2 with macros) | r11 |
 | Outline | about 1.7:1, fixed at RTL freeze | frozen: core 501.07 x 294.84 um (147,736 um2), die 505.39 x 299.16 um (151,192 um2) | r06 |
-| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r10 |
-| SLVT share of cells | at most 32% | 0.1% placed | r10 |
+| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r11 |
+| SLVT share of cells | at most 32% | 0.1% placed | r11 |
 | Latency, port to channel | at most 9 cycles | 8 (`test=latency`) | r05 |
 | Latency, channel to port once the tag is next | at most 8 cycles | 6 by the bench's count, 7 counted from the beat's own arrival | r05 |
-| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of up to 2,139 flops and 56 in the ring chain, shift simulation passes | r10 |
-| Equivalence of the flow's last netlist | proved | EQUIVALENT (final netlist, scan_en held at 0) | r10 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r09 sign-off |
+| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of up to 2,139 flops and 56 in the ring chain, shift simulation passes | r11 |
+| Equivalence of the flow's last netlist | proved | EQUIVALENT (final netlist, scan_en held at 0) | r11 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r11 sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | r05 |
-| Insertion delay at SS | at most 380 ps | 526.3 ps (366.1 ps at FF) | r10 |
-| Skew | at most 60 ps with derates, 30 ps target without | 101.0 ps with derates, 59.7 ps without (SS); 79.3 and 50.7 ps (FF) | r10 |
-| Global routing | no overflow | 0 edges short before repair, 1 after | r10 |
-| Detailed routing | no router violation | 2,287 violations after mending, 61 wiring faults | r10 |
-| IR drop | at most 2% per rail from the bump array | 22.3% (VDD), 32.3% (VSS) | r09 sign-off |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: the whole run of r09 fails slack, electrical, parasitics, ir, lvs and drc, and had not ended when this README was written (see Status) | r09 |
+| Insertion delay at SS | at most 380 ps | 526.3 ps (366.2 ps at FF) | r11 |
+| Skew | at most 60 ps with derates, 30 ps target without | 101.0 ps with derates, 59.7 ps without (SS); 79.3 and 50.7 ps (FF) | r11 |
+| Global routing | no overflow | 0 edges short before repair, 1 after | r11 (routes of r10) |
+| Detailed routing | no router violation | flow: 2,287 violations after mending, 61 wiring faults; sign-off: 2,530 markers, 832 shorts, 6 opens | r11, r11 sign-off |
+| IR drop | at most 2% per rail from the bump array | 22.4% (VDD), 32.4% (VSS) at 434 mW, of which the memories' Liberty views give 202 mW on top of the specification's estimates | r11 sign-off |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: no whole run has ended yet; on r11's layout slack, electrical, parasitics, ir, routing, lvs and drc fail (see Status) | r11 sign-off |
 
 ## Status
 
-The design is **not signed off**. The whole `signoff` command ran once more,
-on the routed layout of r09 (commit 4d7f6b8's flow), in both modes at all
-corners (`-j 3`). After 9,679 s it had passed lock, size, design, structure,
-bench, coverage, placement, equiv, rtl, gatesim, mutants, crossings, grid,
-power, macros and corners, and failed slack (setup -143.7 ps at SS; hold
--24.5 to -28.3 ps at the ports), electrical (232 pins over the slew limit at
-SS), parasitics (one open net), ir (22.3% and 32.3% static drop), lvs (431
-shorts, 1 open) and drc (9 rules, at the crowded centre). Routing, clocks,
-sdc, constrained, exceptions, levels, goals and faults had not reported when
-this README was written: the sign-off's port audit of mode func at SS had
-been through all 6,433 port bits once and a quarter of them again after more
-than two hours, and the other checks waited behind it; the run did not end
-within the session. Those checks are not judged here; the early sign-off on the placed
-DEF, which CI runs, passes sdc, constrained and exceptions. Every miss seen
-stands in [signoff/pending](signoff/pending) with its figure. CI runs the flow
-to GDS, the function checks and the early checks of the sign-off command, and
-the project's own checks, which give SIGNOFF PARTIAL, never PASS.
+The design is **not signed off**, and the whole `signoff` command has not yet
+run to its end on one layout. It needs about five and a half hours on this machine for
+this layout: its port audit searches about 73 port bits a minute, so the
+audit of one mode takes about 3.2 h, and the router's rule checker, which
+needs most of the machine's memory, runs after both audits. The sign-off
+therefore has patience 6 (the 3 h time-out of patience 3 would stop an audit)
+and five cores (with three, the audit of mode shift waited for that of mode
+func). On r11's layout (commit 6f41219's flow) a first whole run with the old
+settings was stopped after 1 h 43 min, and a second with the new ones after
+1 h 16 min, once its two audits had started side by side, since neither could
+end within the session. The routing check then ran alone (`--only routing`).
 
-The committed flow (r10) differs from r09's layout: its clock tree and route
-stages estimate the wires before reading the constraints, which choose the
-port budgets' reference register by its clock arrival, and hold is then met at
-both corners in the flow's reading; repair rounds on the global routes that
-lose are taken back; the router's markers are mended. Its layout has not been
-through the whole sign-off, so the sign-off rows of signoff/pending give
-r09's figures.
+Together these runs passed lock, size, design, structure, placement, equiv,
+bench, rtl, coverage, crossings, grid, gatesim, power, mutants, corners and
+macros, and failed, each miss on the pending list:
+
+| Check | r11 sign-off |
+|---|---|
+| slack | setup -173.4 ps at SS in mode func (1,414 endpoints); met at TT, FF and in mode shift; hold met everywhere |
+| electrical | 221 pins over the slew limit at SS, 153 at TT, 134 at FF |
+| parasitics | 6 nets without full parasitics (routing opens) |
+| ir | 22.4% (VDD) and 32.4% (VSS) static drop |
+| routing | 2,530 router markers, 832 shorts, 6 opens, 2,493 of the markers beside the centre |
+| lvs | 382 shorts, 6 opens |
+| drc | 8 rules, 183 markers, mostly beside the centre |
+
+Clocks, sdc, constrained, exceptions, levels, goals and faults have not
+reported on the routed layout; the early sign-off on the placed DEF, which CI
+runs, passes sdc, constrained and exceptions. Every miss stands in
+[signoff/pending](signoff/pending) with its figure; the row for the clock
+check carries the flow's own figure until the sign-off judges it. CI runs the
+flow to GDS, the function checks and the early checks of the sign-off
+command, and the project's own checks, which give SIGNOFF PARTIAL, never
+PASS.
 
 RTL freeze is declared at commit b6a4787 (specification, section RTL freeze),
 with the outline above. A later RTL change needs a reason from a report, a
@@ -94,35 +104,43 @@ Open:
   ports in the logic channels beside the centre, where the response buses
   from all eight channels meet. Global routing finds tracks for every edge
   before repair and leaves one short after it; the detailed router leaves
-  2,287 violations there (r10), and the channel-to-lane paths miss setup by up
-  to 185.7 ps at SS on extracted wires. Two free sites beside each lane cell
-  cut the violations to 1,691 and the worst slack to -111.1 ps, but lost total
-  slack and clock insertion (r10, not taken). Closing needs a change of the
-  response crossbar's placement or pipelining, with its reason from these
-  reports.
+  2,287 violations there (r10, r11), the sign-off's checker 2,530 markers,
+  most of them shorts and end-of-line keep-outs on M6, and register paths
+  across the centre miss setup by up to 173.4 ps at SS in the sign-off. Two free sites beside
+  each lane cell cut the violations to 1,691 and the worst slack to -111.1 ps,
+  but lost total slack and clock insertion (r10, not taken). Closing needs a
+  change of the response crossbar's placement or pipelining, with its reason
+  from these reports.
+- Most failing setup endpoints in the sign-off (1,256 of 1,414, worst
+  -79.8 ps) are the output queue registers of ports 1, 3, 5, 6 and 7, on
+  paths from `port_rsp_ready`, which enables every data bit of its queue.
 - Repair on extracted wires gains nothing yet: on this crowded layout every
   round brought new router violations and was taken back (r10).
 - The clock tree misses the 380 ps insertion limit at SS (526.3 ps) and the
-  60 ps skew limit (101.0 ps with derates): the trunk to the branch point
-  takes about 175 ps and the tree from the branch point to the taps about
-  200 ps in four or five levels; trunk repeaters and a looser slew aim gained
-  at most 15 ps (r09).
-- The static drop is 22.3% on VDD and 32.3% on VSS (r09 sign-off), against
-  2%, at 434 mW; the grid and its feed are not yet analysed.
-- The sign-off's hold misses at the ports (r09) come from that layout's port
-  budgets, mended in the flow since (r10) but not yet signed off. The
-  sign-off's own port check (clocks: registers on port paths near the mean
-  arrival) has not reported; in r10 the output queue registers of ports 1, 3,
-  5 and 6 are clocked about 50 ps before the port budgets' reference.
-- The whole sign-off run of r09 had not ended when this README was written
-  (see above).
+  60 ps skew limit (101.0 ps with derates). The tree from the branch point to
+  the gates takes 160 ps in four buffers and the leaf trees 140 ps in four
+  more (r11); trunk repeaters and a looser slew aim gained at most 15 ps
+  (r09).
+- The static drop is 22.4% on VDD and 32.4% on VSS (r11 sign-off) against 2%.
+  Of the 434 mW, 202 mW is the memories' Liberty internal power, to which the
+  sign-off adds the specification's 0.9 and 1.6 mW for each memory, so the
+  memories count twice. The drop is worst beside the request buffer memories,
+  where one M5 strap of each rail serves a 16.5 um channel, and is 4 to 10%
+  elsewhere, so the grid needs M5 and M6 straps closer together and wider M8
+  and M9 straps as well.
+- The sign-off's port check (clocks: registers on port paths near the mean
+  arrival) has not reported; in the flow's clock report the output queue
+  registers of ports 1, 3, 5 and 6 are clocked about 50 ps before the port
+  budgets' reference.
+- The whole sign-off has not run to its end on one layout (see Status); it
+  must start at the beginning of a session.
 - The cell count is 1.76 times the specification's estimate of 85,000 at the
   smallest accepted depth (signoff/pending, key `cells`). The registers set
   the count, and nothing was cut to reach it. The locked limits state
   `cells = 170000`, which differs from the specification's 85,000.
-- Regional gate enable slacks on r10's final database (clock report): at SS
-  setup 24.8 to 96.7 ps and hold 177.5 to 492.0 ps; at FF setup 240.9 to
-  394.7 ps and hold 94.5 to 277.8 ps.
+- Regional gate enable slacks on r11's final database (clock report): at SS
+  setup 69.9 to 137.8 ps and hold 220.8 to 526.3 ps; at FF setup 270.6 to
+  420.4 ps and hold 123.8 to 299.3 ps.
 - The Murphi models (`make model`) pass under the current rules and fail, as
   expected, under the former write rule, pair enable and change rule; they
   are cut down to two ports, as doc/models.rst states.
@@ -142,7 +160,7 @@ Open:
 | `make picture` | The layout picture of the final design |
 | `make clock-report`, `make check-layout` | The per-region clock report at both corners and the routed layout's check |
 | `make model` | The Murphi models (outside CI, needs the `rumur` package) |
-| `make signoff` | The whole sign-off run on the final layout (over three hours at `-j 3`, and most of the machine's memory) |
+| `make signoff` | The whole sign-off run on the final layout (about five and a half hours at `-j 5`, and most of the machine's memory; the port audit of each mode alone takes about 3.2 h) |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the four tools listed in [tools/README.rst](tools/README.rst): synthesis, place
