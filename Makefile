@@ -12,7 +12,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 FLOW_DIR ?= $(BUILD)/flow
 EQ_NETLIST = $(FLOW_DIR)/6_final.v
 
-.PHONY: all ci ci-function ci-early signoff clean
+.PHONY: all ci ci-function ci-early signoff views clean
 
 all: place
 
@@ -27,17 +27,26 @@ include model/murphi/murphi.mk
 ci: ci-function place ci-early check-floorplan check-targets check-scan check-power-sources final check-layout \
   clock-report eqcheck fourstate
 
-ci-function:
+# memory views for the sign-off, without the platform's placeholder power
+VIEWS_DIR := $(BUILD)/views
+MEMORY_VIEWS := $(VIEWS_DIR)/fakeregfile_64x64.lib $(VIEWS_DIR)/fakeram7_64x256.lib
+views: $(MEMORY_VIEWS)
+
+$(VIEWS_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/memory_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/memory_views.py $< $@
+
+ci-function: $(MEMORY_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-ci-early: $(FLOW_DIR)/3_place.def
+ci-early: $(FLOW_DIR)/3_place.def $(MEMORY_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off, outside continuous integration
 # With three cores the timing sessions of one mode held every worker while that mode's port audit ran, so
 # the other mode's audit waited behind it (r11); with five the two audits run side by side.
 SIGNOFF_CORES ?= 5
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.gds $(MEMORY_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 
 clean:

@@ -20,14 +20,18 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # memories
-# The kit ships a stub for the single-port macro and a model with other ports for the two-port one.
+# The kit ships a stub for the single-port macro and a model with other ports for the two-port one. Their
+# Liberty views carry placeholder power, and power.macro_mw adds the specification's power at full rate to
+# each instance, so the sign-off reads copies without the power groups (make views).
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = "build/views/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib = "build/views/fakeram7_64x256.lib"
 
 # resets
 [[crossing]]
