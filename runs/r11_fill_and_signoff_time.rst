@@ -218,3 +218,31 @@ each strip with the machine's memory to itself, about 1.5 minutes a strip.
 Wire length is 4.12 m in all, 0.78 m of it on M6, with 3.23 million vias.
 The flow's own counts for the same routes are 2,287 router violations and 61
 opens and dead ends.
+
+Memory power counted once
+-------------------------
+
+Commit e8cf494 gives the sign-off copies of the memories' Liberty views
+without their power groups (``make views``), so that each memory counts with
+the specification's power alone. ``signoff run --only power,ir -j 6`` on the
+same layout then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Views with power groups
+     - Views without
+   * - Power at TT
+     - 434 mW
+     - 235.9 mW
+   * - Static drop, VDD
+     - 22.4%, worst at a request buffer memory
+     - 9.3%, worst at (215.2, 119.1) um
+   * - Static drop, VSS
+     - 32.4%, worst at a request buffer memory
+     - 16.8%, worst at (239.8, 87.5) um, in a channel between request
+       buffers
+
+The grid is still the limit (2%): see the static drop above for its cause.
+

@@ -44,7 +44,7 @@ pending list and the sign-off's time-out and core count changed.
 | Skew | at most 60 ps with derates, 30 ps target without | 101.0 ps with derates, 59.7 ps without (SS); 79.3 and 50.7 ps (FF) | r11 |
 | Global routing | no overflow | 0 edges short before repair, 1 after | r11 (routes of r10) |
 | Detailed routing | no router violation | flow: 2,287 violations after mending, 61 wiring faults; sign-off: 2,530 markers, 832 shorts, 6 opens | r11, r11 sign-off |
-| IR drop | at most 2% per rail from the bump array | 22.4% (VDD), 32.4% (VSS) at 434 mW, of which the memories' Liberty views give 202 mW on top of the specification's estimates | r11 sign-off |
+| IR drop | at most 2% per rail from the bump array | 9.3% (VDD), 16.8% (VSS) at 235.9 mW, the memories at the specification's power | r11 sign-off |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: no whole run has ended yet; on r11's layout slack, electrical, parasitics, ir, routing, lvs and drc fail (see Status) | r11 sign-off |
 
 ## Status
@@ -59,7 +59,9 @@ and five cores (with three, the audit of mode shift waited for that of mode
 func). On r11's layout (commit 6f41219's flow) a first whole run with the old
 settings was stopped after 1 h 43 min, and a second with the new ones after
 1 h 16 min, once its two audits had started side by side, since neither could
-end within the session. The routing check then ran alone (`--only routing`).
+end within the session. The routing check then ran alone (`--only routing`),
+and power and ir again (`--only power,ir`) once the memories' views had lost
+their placeholder power.
 
 Together these runs passed lock, size, design, structure, placement, equiv,
 bench, rtl, coverage, crossings, grid, gatesim, power, mutants, corners and
@@ -70,7 +72,7 @@ macros, and failed, each miss on the pending list:
 | slack | setup -173.4 ps at SS in mode func (1,414 endpoints); met at TT, FF and in mode shift; hold met everywhere |
 | electrical | 221 pins over the slew limit at SS, 153 at TT, 134 at FF |
 | parasitics | 6 nets without full parasitics (routing opens) |
-| ir | 22.4% (VDD) and 32.4% (VSS) static drop |
+| ir | 9.3% (VDD) and 16.8% (VSS) static drop at 235.9 mW (power and ir alone, memories at the specification's power); 22.4% and 32.4% at 434 mW before |
 | routing | 2,530 router markers, 832 shorts, 6 opens, 2,493 of the markers beside the centre |
 | lvs | 382 shorts, 6 opens |
 | drc | 8 rules, 183 markers, mostly beside the centre |
@@ -121,13 +123,14 @@ Open:
   the gates takes 160 ps in four buffers and the leaf trees 140 ps in four
   more (r11); trunk repeaters and a looser slew aim gained at most 15 ps
   (r09).
-- The static drop is 22.4% on VDD and 32.4% on VSS (r11 sign-off) against 2%.
-  Of the 434 mW, 202 mW is the memories' Liberty internal power, to which the
-  sign-off adds the specification's 0.9 and 1.6 mW for each memory, so the
-  memories count twice. The drop is worst beside the request buffer memories,
-  where one M5 strap of each rail serves a 16.5 um channel, and is 4 to 10%
-  elsewhere, so the grid needs M5 and M6 straps closer together and wider M8
-  and M9 straps as well.
+- The static drop is 9.3% on VDD and 16.8% on VSS at 235.9 mW, against 2%
+  (r11, power and ir alone). The sign-off now reads the memories' Liberty
+  views without their placeholder power groups (`make views`), since it adds
+  the specification's 0.9 and 1.6 mW to each memory; with those groups the
+  memories counted twice (434 mW, 22.4% and 32.4%). The drop is worst in the
+  16.5 um channels between the request buffer memories, where one M5 strap
+  of each rail serves the channel, and is 2 to 10% elsewhere, so the grid
+  needs M5 and M6 straps closer together and wider M8 and M9 straps.
 - The sign-off's port check (clocks: registers on port paths near the mean
   arrival) has not reported; in the flow's clock report the output queue
   registers of ports 1, 3, 5 and 6 are clocked about 50 ps before the port
