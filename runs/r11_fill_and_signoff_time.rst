@@ -245,4 +245,7 @@ same layout then gave:
        buffers
 
 The grid is still the limit (2%): see the static drop above for its cause.
+The continuous integration command on a clean clone of commit e8cf494,
+whose function and early sign-off runs read the new views, passed (exit 0 in
+2,972 s) and repeated r11's flow figures.
 
