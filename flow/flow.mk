@@ -29,6 +29,14 @@ PLACE_ROUTABILITY_TARGET = 0.8
 # share of each signal layer's tracks that placement and global routing hold back for pin access and vias;
 # at 0.2 global routing left 1,298 gcell edges short of tracks (r09), so none is held back
 ROUTE_LAYER_ADJUSTMENT = 0
+# share of the tracks of MACRO_BAND_LAYERS held back over the macro band in global routing, and in placement
+# too with MACRO_BAND_IN_PLACEMENT = 1. With all of M6 offered there, the global routes filled it to about 90%
+# of its tracks over the lower three bank rows of the centre columns, and the detailed router left 2,355
+# violations, most of them there (r10, r11). Holding back 0.2 in placement and global routing left 24 (r12
+# trial), and 0.3 left 26 with 410 gcell edges over the capacity left, against 71 at 0.2.
+MACRO_BAND_LAYERS = M6
+MACRO_BAND_ADJUSTMENT = 0.2
+MACRO_BAND_IN_PLACEMENT = 1
 # sites kept free on each side of every response lane cell in placement
 LANE_PADDING = 0
 # Fences hold each region to its strip during global placement (1) or not (0); FENCE_GAP is the free lane
@@ -67,12 +75,12 @@ SETUP_MARGIN = 10
 HOLD_MARGIN = 20
 
 # routing
-# Detailed routing starts only from global routes with at most ROUTE_OVERFLOW_LIMIT gcell edges short of
-# tracks. A detailed route that has not closed in two hours stops with its violations left. The first full
-# pass (r06) routes in detail from the edges that the repairs leave (three in r06), so that the whole
-# sign-off can run; the router's violations stand in signoff/pending.
+# Detailed routing starts only from global routes with at most ROUTE_OVERFLOW_LIMIT gcell edges over the
+# capacity that the router was given, which the macro band's hold-back lowers: 80 such edges were left after
+# the repairs in r12, none of them short of the layer's own tracks. A detailed route that has not closed in
+# two hours stops with its violations left; they stand in signoff/pending.
 GLOBAL_ROUTE_ITERATIONS = 150
-ROUTE_OVERFLOW_LIMIT = 50
+ROUTE_OVERFLOW_LIMIT = 100
 ROUTE_REPAIR_ROUNDS = 3
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 7200
@@ -95,7 +103,7 @@ FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
-export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
+export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT MACRO_BAND_LAYERS MACRO_BAND_ADJUSTMENT MACRO_BAND_IN_PLACEMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
 export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS CLOCK_MAX_SKEW
 export SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
 export ROUTE_TIME_LIMIT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TIME_LIMIT FILL_CELLS
@@ -139,7 +147,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/libraries.tcl flo
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
 	$(call run_stage,scan)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl tools/pnr.tcl flow/stitch.tcl flow/bands.tcl flow/regions.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl tools/pnr.tcl flow/stitch.tcl flow/bands.tcl flow/regions.tcl flow/adjust.tcl
 	$(call run_stage,place)
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
@@ -148,7 +156,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/bands.tcl flow/
 	$(call run_stage,cts)
 	$(call corner_reports,4_cts)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl tools/pnr.tcl flow/bands.tcl
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl tools/pnr.tcl flow/bands.tcl flow/adjust.tcl
 	$(call run_stage,route)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl tools/pnr.tcl

@@ -15,6 +15,9 @@ if {$::env(FENCES)} {
 if {$::env(ROUTE_LAYER_ADJUSTMENT) > 0} {
   set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 }
+if {$::env(MACRO_BAND_IN_PLACEMENT)} {
+  source flow/adjust.tcl
+}
 
 # Free sites beside the response lanes' cells, where the detailed router's violations gather (r09)
 if {$::env(LANE_PADDING) > 0} {

@@ -17,6 +17,7 @@ set report_dir $::env(FLOW_DIR)/reports
 if {$::env(ROUTE_LAYER_ADJUSTMENT) > 0} {
   set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 }
+source flow/adjust.tcl
 set congestion $report_dir/5_route_congestion.rpt
 file delete $congestion
 global_route -verbose -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
