@@ -57,7 +57,8 @@ set core_width [expr {$core_height * $::env(ASPECT_RATIO)}]
 set pair_width [expr {$core_width / 4.0}]
 set strip_width [expr {$pair_width / 2.0}]
 set channel [expr {$pair_width - 2 * $keepout - 2 * $bank_width}]
-set macro_band [expr {4 * $bank_height + 2 * $keepout}]
+set bank_gap $::env(BANK_GAP)
+set macro_band [expr {4 * $bank_height + 3 * $bank_gap + 2 * $keepout}]
 set band_scale [expr {($core_height - $macro_band) / ($::env(NORTH_BAND) + $::env(MIDDLE_BAND) + $::env(SOUTH_BAND))}]
 set south_top [expr {$::env(SOUTH_BAND) * $band_scale}]
 set middle_top [expr {$south_top + $::env(MIDDLE_BAND) * $band_scale}]
@@ -77,6 +78,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # reorder columns
 # Port 2k stands at the west of its strip, mirrored, and port 2k+1 at the east; both face the logic channel.
+# The banks of a column stand BANK_GAP apart, a whole number of M4 tracks.
 # Macro rows start on the M4 track step, so that the pins of mirrored and plain copies land on tracks.
 set column_bottom [expr {ceil(($margin + $middle_top + $keepout) / 0.048) * 0.048}]
 dict for {port bank_insts} $banks {
@@ -89,7 +91,7 @@ dict for {port bank_insts} $banks {
     set orientation R0
   }
   dict for {bank inst} $bank_insts {
-    set y [expr {$column_bottom + $bank * $bank_height}]
+    set y [expr {$column_bottom + $bank * ($bank_height + $bank_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   }
 }
