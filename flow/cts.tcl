@@ -73,6 +73,13 @@ if {$::env(CLOCK_TAPS) eq "sinks"} {
     dict set tap_places free_$group [sink_middle $iterms]
   }
 }
+# CLOCK_TAP_PULL moves every tap that share of the way toward the branch point, which shortens the tree from
+# the branch point at the cost of longer leaf trees.
+dict for {tap place} $tap_places {
+  lassign $place x y
+  dict set tap_places $tap [list [expr {$x + $::env(CLOCK_TAP_PULL) * ($branch_x - $x)}] \
+    [expr {$y + $::env(CLOCK_TAP_PULL) * ($branch_y - $y)}]]
+}
 
 proc move_to {inst place} {
   lassign $place x y
