@@ -97,8 +97,11 @@ ROUTE_TIME_LIMIT = 7200
 # ECO on the routed database
 # Rounds of repair on extracted wires, each routed in detail again; margins in ps; the time limit in s
 # holds for all the rounds' detailed routes together. On the crowded layout of r10 both rounds brought
-# router violations and were taken back, so none is run; the stage then only mends the router's markers.
-ECO_ROUNDS = 0
+# router violations and were taken back. On the routes of the macro band's hold-back two rounds took setup
+# from -64.0 to -24.3 ps at SS and hold at FF from -12.7 to +8.1 ps without a new router violation (r12
+# trial); in r12 they took setup from -23.2 to -21.4 ps (TNS -461.5 to -42.2 ps) and hold from +13.3 to
+# +20.0 ps, on the flow's extracted reading.
+ECO_ROUNDS = 2
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 20
 ECO_TIME_LIMIT = 3600
