@@ -61,9 +61,13 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - Global route without overflow, with the layer usage at the centre cut
        in its run record. Run r10: no edge short before repair and 1 after;
        1,119 wires on M6 across the macro band (37%), 811 on M4 across the
-       south band (88%). Not met: the detailed router left 2,355 violations
-       beside the centre, where the lane multiplexers gather (r07, r10),
-       against 58,357 in r06.
+       south band (88%), and the detailed router left 2,355 violations
+       beside the centre, where M6 over the lower three bank rows was about
+       90% used. Run r12, with a fifth of M6 held back over the macro band:
+       939 wires on M6 across the macro band (31%), 747 on M4 across the
+       south band (82%), 80 edges over the capacity given and none short of
+       the layers' tracks, and no router violation. Not met: no overflow
+       against the capacity given (signoff/pending, ``layout:overflow``).
    * - R5
      - With synchronous reset, a region whose busy flops power up at 0 keeps
        its gate closed through reset and is never reset. A credit counter that
@@ -131,9 +135,11 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        flops.
      - Gated share by the project's target check
        (``scripts/check_targets.py``), 95.4% against at least 85% on a
-       placement of the RTL before commit 2ba1d39, not yet run on r03.
-       Gate enable slack at both corners in the clock report on r06's final
-       database, and the gates' checks in the whole sign-off of r06.
+       placement of the RTL before commit 2ba1d39, and 95.2% on r12's
+       placement. Gate enable slack at both corners in the clock report on
+       r12's final database: setup 22.2 to 83.4 ps and hold 245.1 to
+       464.7 ps at SS, setup 221.5 to 387.4 ps and hold 140.7 to 271.2 ps
+       at FF. The gates' checks in the whole sign-off of r06.
    * - R11
      - With 5% OCV on about 200 ps of unshared tree, a 40 ps skew target
        becomes 60 ps, and the tap delay was taken as 60 ps instead of 66 to
@@ -142,16 +148,19 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - Skew target of 30 ps without derate. Tap delay from the trunk rate,
        325 ps of insertion in all.
      - Per-region clock report (``scripts/clock_report.tcl``) at both
-       corners on r10's final database: insertion 526.3 ps at SS and
-       366.1 ps at FF, skew 101.0 and 79.3 ps with derates, 59.7 and
-       50.7 ps without. Not met: the 380 ps limit at SS, the 60 ps limit and
+       corners on r12's final database: insertion 456.9 ps at SS and
+       311.1 ps at FF, skew 98.6 and 71.6 ps with derates, 58.5 and
+       45.1 ps without (r10: 526.3 and 366.1 ps, 101.0 and 79.3 ps, 59.7
+       and 50.7 ps). Not met: the 380 ps limit at SS, the 60 ps limit and
        the 30 ps target (signoff/pending, keys clock:insertion:slow,
        clock:skew:slow and clock:skew:fast).
    * - R12
      - A 187 um macro band is shorter than a 187.2 um column, and abutted
        columns leave no room for the keep-outs that the floorplan check holds.
      - Medium
-     - Macro band of 191.2 um with 2 um round each column. The logic channel
+     - Macro band of 191.2 um with 2 um round each column; 191.92 um since
+       r12, whose banks stand 0.24 um apart (specification, section
+       Floorplan). The logic channel
        and the core follow from the cell area, now 54.76 um and
        501.07 x 294.84 um (r02).
      - Floorplan check (``scripts/check_floorplan.py``) of utilization,

@@ -95,9 +95,12 @@ proportions 14 to 32 to 34.
        response ingress under the channel pins
 
 The bands add up to 294.8 um. Each port owns a strip 62.63 um wide, port 0
-at the west. A reorder column is the four 64x256 banks of one port, abutted, so
-it is 4 x 46.8 = 187.2 um high, and a 2 um keep-out on every side sets the
-macro band at 191.2 um. Columns stand in pairs of strips. The column of port
+at the west. A reorder column is the four 64x256 banks of one port, 0.24 um (five M4
+tracks) apart, so it is 4 x 46.8 + 3 x 0.24 = 187.92 um high, and a 2 um
+keep-out on every side sets the macro band at 191.92 um. With the banks
+abutted, the detailed router left an M4 spacing violation at the uppermost
+pins of each lower bank, 24 in all, where their wires came too close to the
+bank above (r12). Columns stand in pairs of strips. The column of port
 ``2k`` stands at the west of its strip in orientation MY, and the column of
 port ``2k+1`` at the east of its strip in R0, so both face a logic channel of
 54.76 um that the two ports share (2 + 33.25 + 54.76 + 33.25 + 2 = 125.26 um
@@ -139,12 +142,12 @@ Power straps on M6 over the columns are kept at a pitch wide enough that they
 take less than 10% of those tracks. The tracks are counted from the band
 heights above, and the demand is planned.
 
-Global routing of r10 gives the wires across the centre cut (x = 252.7 um, in
-the keep-out gap between the columns of ports 3 and 4), counted from the route
+Global routing gives the wires across the centre cut (x = 252.7 um, in the
+keep-out gap between the columns of ports 3 and 4), counted from the route
 guides; tracks are counted over each band's height at the layer's pitch,
 before straps and macro blockages.
 
-.. list-table:: Wires across the centre cut at global route (r10)
+.. list-table:: Wires across the centre cut at global route (r12, r10 in brackets)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -154,34 +157,40 @@ before straps and macro blockages.
      - M6
      - Planned
    * - Macro
-     - 85 of 5,311
-     - 739 of 3,983
-     - 1,119 of 2,987 (37%)
+     - 52 of 5,331 (85)
+     - 435 of 3,998 (739)
+     - 939 of 2,998, 31% (1,119, 37%)
      - 2,130 on M6 (71%)
    * - Middle
-     - 347 of 1,148
-     - 410 of 861
-     - 384 of 646
+     - 320 of 1,141 (347)
+     - 408 of 856 (410)
+     - 384 of 642 (384)
      - 1,120 with the south band
    * - South
-     - 980 of 1,223
-     - 811 of 917 (88%)
-     - 464 of 688
+     - 798 of 1,215 (980)
+     - 747 of 911, 82% (811, 88%)
+     - 453 of 683 (464)
      - see middle
    * - North
-     - 45 of 506
-     - 15 of 379
-     - 1 of 284
+     - 3 of 502 (45)
+     - 4 of 376 (15)
+     - 1 of 282 (1)
      - local logic
 
-The response buses do not spread over the macro band as planned: the placer
-gathers most of the lane multiplexers in the logic channels beside the centre
-(r07), so the crossings concentrate there and in the south band, where M4 is
-88% used. With the placer aiming at 0.8 of the routing capacity, global
-routing finds tracks for every edge before its repairs and leaves one short
-after them; the detailed router leaves 2,355 violations, most of them at x
-150 to 350 um and y 100 to 200 um (r10), against 58,357 with the placer
-aiming at full capacity (r06).
+The counts at the cut are below the plan's, since the lane multiplexers of
+the inner ports lie on both sides of it, but the wires did not spread over
+the bank rows as planned. In r10 and r11 the global routes filled M6 over the
+lower three bank rows of the centre columns to about 90% of its tracks and
+left the top row nearly empty, and the detailed router left 2,355 violations
+there, most of them at x 150 to 350 um and y 100 to 200 um. The flow
+therefore holds back a fifth of the M6 tracks over the macro band, for the
+placer's routability mode and for the global router. Over the column of
+port 4 (x = 285 um) the final wiring then uses 97 to 117 of every 156 M6
+tracks per 10 um from y = 100 to 250 um, where r11 used 131 to 143 from
+y = 60 to 200 um and 6 to 81 above y = 220 um, and the detailed router
+closes (r12).
+Global routing leaves 80 gcell edges over the capacity that it is given,
+none of them short of the layer's own tracks.
 
 Power grid
 ~~~~~~~~~~
@@ -220,7 +229,8 @@ placed netlist in four-state simulation and checks the place of each flop in
 its chain. On a placement of the RTL before commit 2ba1d39 it found 16 chains
 of 2,121 or 2,122 flops and a ring chain of 56 flops (34,003 scan flops in
 all), and passed. It fails on its bad input, in which two chains are swapped.
-It has not been run on the placement of r03.
+On the placement of r12 it finds 16 chains of up to 2,139 flops and the ring
+chain of 56 (34,268 scan flops), and passes.
 
 Clock tree
 ~~~~~~~~~~
@@ -230,8 +240,13 @@ planned trunk. From the pin the trunk runs on M6 and M7 at double width to a
 branch point in the middle band below the centre of the block, because
 buffers cannot stand on the macros. From there a balanced tree reaches 12
 taps, each with one regional gate (an ICG with test enable). The eight port
-gates stand at the middle of their strip's logic channel, and the four pair
-gates in the south band. The port ingress registers with ``port_req_ready``
+gates are planned at the middle of their strip's logic channel, and the four
+pair gates in the south band. The flow moves each gate and each ungated tap
+0.7 of the way from there toward the branch point, which shortens the tree
+from the branch point more than it lengthens the leaf trees: the latest
+arrival at SS after the tree fell from 535.0 ps to 450.5 ps on estimated
+wires (r12 trials), and the final database reads 456.9 ps with derates at SS
+(r12), against 526.3 ps in r11. The port ingress registers with ``port_req_ready``
 and the count of data beats due, the allocator, the configuration unit, the
 reset synchronizer and every copy of the lane priority counter (section
 Response path) are clocked from ungated taps. The copies put three ungated
@@ -261,15 +276,18 @@ The table was derived for the first estimate of the core, 460 x 271 um. In the
 core of 501.07 x 294.84 um the branch point lies about 35 um further from the
 pin and the farthest tap about 20 um further from the branch point, which adds
 about 17 ps at the trunk rate, for about 342 ps without derate and 359 ps with
-it. No clock tree has been built in a recorded run yet.
+it. The trees built so far miss the limit at SS: 526.3 ps in r11 and
+456.9 ps in r12, both with derates (see the pending list).
 
 Ungated flops must stay below 15% of ``xbar_clk`` flops. The project's target
 check (``scripts/check_targets.py``) found 95.4% of ``xbar_clk`` flops behind a
 regional gate on a placement of the RTL before commit 2ba1d39, which added
-the counter copies in the pair regions. The check has not been run on the
-placement of r03. The per-region clock report (``scripts/clock_report.tcl``)
-gives insertion, skew and enable slack for each gate at both corners. It has
-not been run, since no clock tree exists yet.
+the counter copies in the pair regions; on the placement of r12 it finds
+95.2%. The per-region clock report (``scripts/clock_report.tcl``) gives
+insertion, skew and enable slack for each gate at both corners; on r12's final
+database the gates' enable slack is 22.2 to 83.4 ps for setup and 245.1 to
+464.7 ps for hold at SS, and 221.5 to 387.4 ps and 140.7 to 271.2 ps at FF
+(with derates).
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -901,10 +919,10 @@ clock tree stage, where the ingress registers can be held near the north
 edge. The SLVT share after synthesis is 2.1% of cells at depth 2 (r01),
 against at most 32%.
 
-No recorded run has yet built a clock tree or routed the block. Insertion
-delay, skew, hold with a real tree, the timing of mode ``shift``, track
-demand at global route, static IR drop, power and the full sign-off are
-therefore not measured.
+The figures of the routed layout (clock tree, track demand, timing on
+extracted wires, drop and the sign-off's checks) stand in the run records and
+in the README's table: r11 is the layout that the whole sign-off has judged,
+and r12 the layout of the current flow, which it has not.
 
 RTL freeze
 ----------

@@ -129,3 +129,13 @@ placement reports.
      - 2,287 router violations after mending; sign-off 2,530 markers
      - 84,837
      - `r11 <r11_fill_and_signoff_time.rst>`_
+   * - r12
+     - d82cf3a
+     - GDS; trials of the macro band's hold-back, bank gap, tap places and ECO rounds
+     - -20.6 (SS), +138.6 (FF), extracted
+     - -0.03
+     - +44.5 (SS), +20.1 (FF)
+     - 80 edges over the capacity given, none short of tracks
+     - 0 router violations
+     - 85,360
+     - `r12 <r12_macro_band_holdback.rst>`_
