@@ -219,4 +219,65 @@ queue register of channel pair 3. The project's other checks on this
 layout pass: floorplan, scan (17 chains over 29,946 shift cycles), gated
 share 95.2%, SLVT 0.1% of cells, utilization 55.2% placed, bump array.
 
-Not run on this layout: the whole sign-off command.
+Sign-off of slack, electrical and parasitics
+--------------------------------------------
+
+``signoff run --only slack,electrical,parasitics -j 2`` on this layout, with
+its own output folder, beside the whole run of r11's layout (16:26 to 17:06
+UTC, 2,401 s). It read the pending list of commit e0ef61f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - OPEN, 35 of 36 items: setup -34.5 ps at SS in mode func, 93 of 78,254
+       endpoints, 0.43 ns in all. Every failing endpoint is on an input port
+       path: ``port_req_valid`` and ``port_req_data`` into the port ingress
+       registers (41, worst -34.5 ps at port 5), ``port_rsp_ready`` into the
+       output queues of ports 1, 2, 6 and 7 (44, worst -11.9 ps) and into
+       the ingress of port 7 (8). TT, FF and mode shift meet setup; hold is
+       met, +14.2 ps at worst
+   * - electrical
+     - OPEN, 11 of 13 items: 25 pins over the 320 ps slew limit at SS in
+       both modes, worst 395 ps; 16 scan enable pins of registers in ports
+       5, 6 and 7 and two repeaters on one net of the scan enable's tree
+       (net1111), and 7 scan enable pins in channel pairs 1 to 3 and the
+       allocator. TT and FF pass. The flow's own extraction found no pin over
+       the limit
+   * - parasitics
+     - every loaded net has full parasitics at every corner; the check
+       failed only on the pending list's parasitics row, which matched
+       nothing and is removed
+
+A run of drc and lvs alone on this layout (``--only drc,lvs -j 2``, started
+16:27) was ended by the kernel's out-of-memory killer at 16:35, when its
+sign-off process held 14 GB beside the whole run; it gave no result, and
+drc, lvs, routing and ir have not judged this layout.
+
+Grid trials
+-----------
+
+Two trials of a denser supply grid, on this flow from the floorplan at 4
+threads, to see what the static drop's remedies cost the routing (the drop
+itself not measured):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Grid
+     - Global routing after repair
+   * - g2
+     - M5 straps every 5.4 um and M6 every 10.8 um for each rail, M8 and M9
+       2.0 um wide every 5.4 um
+     - 347 edges over the capacity given, WNS -100.0 ps (round 3 taken
+       back); detailed routing not started (limit 100)
+   * - g4
+     - as g2 with M6 at r12's 21.6 um
+     - 174 edges over the capacity given, WNS -67.2 ps (round 3 taken
+       back); detailed routing not started
+
+Either costs the routing that r12 closed, so the grid stays r12's until the
+drop has a remedy that leaves M5 and M6 their tracks.

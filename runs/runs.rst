@@ -131,10 +131,10 @@ placement reports.
      - `r11 <r11_fill_and_signoff_time.rst>`_
    * - r12
      - d82cf3a
-     - GDS; trials of the macro band's hold-back, bank gap, tap places and ECO rounds
-     - -20.6 (SS), +138.6 (FF), extracted
-     - -0.03
-     - +44.5 (SS), +20.1 (FF)
+     - GDS, continuous integration, sign-off of slack, electrical and parasitics; trials
+     - -20.6 (SS), +138.6 (FF), extracted; sign-off -34.5 (SS)
+     - -0.03; sign-off -0.43
+     - +44.5 (SS), +20.1 (FF); sign-off met (+14.2)
      - 80 edges over the capacity given, none short of tracks
      - 0 router violations
      - 85,360
