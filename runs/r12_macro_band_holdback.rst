@@ -245,7 +245,9 @@ UTC, 2,401 s). It read the pending list of commit e0ef61f.
        5, 6 and 7 and two repeaters on one net of the scan enable's tree
        (net1111), and 7 scan enable pins in channel pairs 1 to 3 and the
        allocator. TT and FF pass. The flow's own extraction found no pin over
-       the limit
+       the limit: on its wires net1111, a BUFx2 with 18 loads and 36 to
+       41 fF, gives 205.6 ps at the worst pin, where the sign-off reads
+       395 ps
    * - parasitics
      - every loaded net has full parasitics at every corner; the check
        failed only on the pending list's parasitics row, which matched
