@@ -249,3 +249,40 @@ The continuous integration command on a clean clone of commit e8cf494,
 whose function and early sign-off runs read the new views, passed (exit 0 in
 2,972 s) and repeated r11's flow figures.
 
+
+Sign-off, third run
+-------------------
+
+``make signoff`` (``-j 5``, patience 6, the memories' views without power
+groups) started at 14:21 UTC with the pending list of commit b44dd84, at the
+beginning of a session, and was stopped at 18:57 after 4 h 36 min, since it
+could not end before the session had to land. Its port audits of both modes
+had started side by side at about 15:12. The first pass over all 6,433 port
+bits had ended in both; the second pass had covered 3,452 bits in mode func
+and 3,896 in mode shift, at 25 and 33 bits a minute over its last 45
+minutes, alone on the machine. At that rate the audit of mode func needed
+about two hours more, and the router's rule checker (38 minutes alone in
+the routing run above) and the checks that wait for both come after it: the
+whole run takes about seven and a half hours on this layout, longer than a
+session leaves before it must land. The requirements put the command's
+reach on this machine at about 110,000 synthesised cells in one level on
+ASAP7; the depth-2 netlist has 149,968.
+
+What it had printed when it was stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, size, design, coverage, structure, bench, placement, equiv,
+       grid, crossings, rtl, gatesim, macros, power, mutants, corners
+     - PASS (frozen, rebuilt and antenna N/A); mutants 29 of 30 and 18 of
+       20 caught, as before
+   * - electrical, parasitics, slack, drc
+     - OPEN, with the second run's figures: every miss on the pending list
+   * - routing, lvs, ir, clocks, sdc, constrained, exceptions, levels,
+       goals, faults, record
+     - not reported before the stop
+
+No check failed outside the pending list before the stop.

@@ -258,6 +258,31 @@ A run of drc and lvs alone on this layout (``--only drc,lvs -j 2``, started
 sign-off process held 14 GB beside the whole run; it gave no result, and
 drc, lvs, routing and ir have not judged this layout.
 
+Sign-off of routing, lvs and drc
+--------------------------------
+
+Once the whole run of r11's layout had been stopped, ``signoff run --only
+routing,lvs,drc -j 5`` ran on this layout with the machine to itself, from
+18:58 UTC, with the pending list of commit 8f8d85c (its lvs, routing,
+clocks and ir rows were edited once those checks had reported, while drc
+still ran; the drc row was not):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lvs
+     - no short and no open: the GDS's metal and vias connect the netlist's
+       pins (518 s); the check failed only on the pending list's lvs row,
+       which matched nothing and is removed
+   * - routing
+     - the router's rule checker and trace find nothing (2,324 s); the check
+       failed only on the pending list's routing row, which is removed
+   * - drc
+     - not reported: the run was stopped at 19:58 UTC with 227 of the deck's
+       306 windows done, so that the session could land
+
 Grid trials
 -----------
 
