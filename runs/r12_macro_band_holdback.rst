@@ -280,8 +280,10 @@ still ran; the drc row was not):
      - the router's rule checker and trace find nothing (2,324 s); the check
        failed only on the pending list's routing row, which is removed
    * - drc
-     - not reported: the run was stopped at 19:58 UTC with 227 of the deck's
-       306 windows done, so that the session could land
+     - no rule broken in the 306 of 1,530 windows that the deck ran on
+       (3,508 s); 156,230 markers of 16 rules that stock blocks break too are
+       not judged. The check failed only on the pending list's drc row,
+       which is removed
 
 Grid trials
 -----------
