@@ -3,6 +3,7 @@ source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/3_place.odb
 read_sdc $::env(FLOW_SDC)
 source flow/rc.tcl
+source flow/repair.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
 
 source flow/bands.tcl
@@ -193,7 +194,7 @@ report_worst_slack -min -digits 1 >> $report_dir/4_cts_before_repair.txt
 report_tns -digits 1 >> $report_dir/4_cts_before_repair.txt
 
 # repairs at both corners
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -211,7 +212,7 @@ report_worst_slack -max -digits 1 > $report_dir/4_cts_slack.txt
 report_tns -digits 1 >> $report_dir/4_cts_slack.txt
 report_worst_slack -min -digits 1 >> $report_dir/4_cts_slack.txt
 report_clock_latency -digits 1 >> $report_dir/4_cts_slack.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.txt
+report_electrical $report_dir/4_cts_electrical.txt
 report_design_area > $report_dir/4_cts_area.txt
 puts [exec cat $report_dir/4_cts_slack.txt]
 

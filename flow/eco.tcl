@@ -4,6 +4,7 @@ source flow/libraries.tcl
 source tools/pnr.tcl
 read_db $::env(FLOW_DIR)/5_route.odb
 source flow/rc.tcl
+source flow/repair.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
 set report_dir $::env(FLOW_DIR)/reports
 
@@ -23,7 +24,7 @@ extract_wires $rules 1
 report_worst_slack -max -digits 1 > $report_dir/5_eco_before.txt
 report_tns -digits 1 >> $report_dir/5_eco_before.txt
 report_worst_slack -min -digits 1 >> $report_dir/5_eco_before.txt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_electrical_before.txt
+report_electrical $report_dir/5_eco_electrical_before.txt
 puts [exec cat $report_dir/5_eco_before.txt]
 
 # repair rounds, each routed in detail and extracted again; a round that loses is taken back
@@ -44,7 +45,7 @@ extract_wires $rules 1
 report_worst_slack -max -digits 1 > $report_dir/5_eco_slack.txt
 report_tns -digits 1 >> $report_dir/5_eco_slack.txt
 report_worst_slack -min -digits 1 >> $report_dir/5_eco_slack.txt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_electrical.txt
+report_electrical $report_dir/5_eco_electrical.txt
 puts [exec cat $report_dir/5_eco_slack.txt]
 
 # the counts that the layout check reads: the global route's from the route stage, the rest from here

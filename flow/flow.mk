@@ -51,6 +51,12 @@ FENCE_GAP = 2
 # units of a port region that its fence holds (a name such as u_lane, or empty for all); with a name, the
 # channel pairs get no fence
 FENCE_UNITS =
+# height of the band under the north pins, um, to which each port's ingress registers are held during the
+# global placement (see flow/port_fences.tcl); 0 holds none. At 18 um, with the output queue's registers held
+# there too, the clock tree's setup WNS was -9.6 ps (r12: -88.2 ps), but global routing left 476 gcell edges
+# over the capacity given and -105.8 ps; with the ingress registers alone it left 52 edges and -158.3 ps
+# (r13 trials), so none is held.
+PORT_REGISTER_BAND = 0
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 
@@ -78,6 +84,11 @@ CLOCK_BRANCH_SLEW = 55
 TRUNK_REPEATERS = 0
 CLOCK_RC_LAYER = M5
 CLOCK_MAX_SKEW = 20
+
+# slew and capacitance repair aim this many percent under the limits (see flow/repair.tcl), so that the
+# scan enable's tree keeps its slews under the limit once routed
+SLEW_MARGIN = 10
+CAP_MARGIN = 0
 
 # timing repair from the clock tree on, in ps
 SETUP_MARGIN = 10
@@ -115,9 +126,9 @@ FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT BANK_GAP NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
-export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT MACRO_BAND_LAYERS MACRO_BAND_ADJUSTMENT MACRO_BAND_IN_PLACEMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
+export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT MACRO_BAND_LAYERS MACRO_BAND_ADJUSTMENT MACRO_BAND_IN_PLACEMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS PORT_REGISTER_BAND SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
 export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TAP_PULL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS CLOCK_MAX_SKEW
-export SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
+export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
 export ROUTE_TIME_LIMIT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TIME_LIMIT FILL_CELLS
 
 .PHONY: floorplan scan place cts route eco final picture congestion check-floorplan
@@ -159,19 +170,19 @@ $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/libraries.tcl flo
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
 	$(call run_stage,scan)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl tools/pnr.tcl flow/stitch.tcl flow/bands.tcl flow/regions.tcl flow/adjust.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl tools/pnr.tcl flow/stitch.tcl flow/bands.tcl flow/fences.tcl flow/regions.tcl flow/port_fences.tcl flow/adjust.tcl flow/repair.tcl
 	$(call run_stage,place)
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/bands.tcl flow/clock_report.tcl
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/bands.tcl flow/clock_report.tcl flow/repair.tcl
 	$(call run_stage,cts)
 	$(call corner_reports,4_cts)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl tools/pnr.tcl flow/bands.tcl flow/adjust.tcl
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl tools/pnr.tcl flow/bands.tcl flow/adjust.tcl flow/repair.tcl
 	$(call run_stage,route)
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl tools/pnr.tcl
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl tools/pnr.tcl flow/repair.tcl
 	$(call run_stage,eco)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl tools/pnr.tcl flow/clock_report.tcl

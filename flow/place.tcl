@@ -3,12 +3,17 @@ source tools/pnr.tcl
 read_db $::env(FLOW_DIR)/2_scan.odb
 read_sdc $::env(FLOW_SDC)
 source flow/rc.tcl
+source flow/repair.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # fences
 source flow/bands.tcl
+source flow/fences.tcl
 if {$::env(FENCES)} {
   source flow/regions.tcl
+}
+if {$::env(PORT_REGISTER_BAND) > 0} {
+  source flow/port_fences.tcl
 }
 
 # The placer's routability mode and the global router share the layers' capacity adjustment.
@@ -30,7 +35,7 @@ if {$::env(LANE_PADDING) > 0} {
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
 
-if {$::env(FENCES)} {
+if {$::env(FENCES) || $::env(PORT_REGISTER_BAND) > 0} {
   drop_fences
 }
 
@@ -42,13 +47,13 @@ source flow/stitch.tcl
 keep_port_buffers
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # timing repair before the clock tree
 repair_timing -setup
 
 # slews that the timing repair left
-repair_design
+repair_electrical
 
 # legal placement
 detailed_placement
@@ -64,7 +69,7 @@ report_tns -digits 1 >> $report_dir/3_place_slack.txt
 report_worst_slack -min -digits 1 >> $report_dir/3_place_slack.txt
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -fields {fanout cap slew} -digits 1 \
   > $report_dir/3_place_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.txt
+report_electrical $report_dir/3_place_electrical.txt
 report_design_area > $report_dir/3_place_area.txt
 
 # setup slack by unit

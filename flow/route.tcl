@@ -3,6 +3,7 @@ source flow/libraries.tcl
 source tools/pnr.tcl
 read_db $::env(FLOW_DIR)/4_cts.odb
 source flow/rc.tcl
+source flow/repair.tcl
 # The constraints choose the port budgets' reference register by its clock arrival, so the wires are
 # estimated before they are read.
 estimate_parasitics -placement
@@ -97,7 +98,7 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     }
   }
   global_route -start_incremental
-  repair_design
+  repair_electrical
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
