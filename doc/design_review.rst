@@ -66,7 +66,10 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        90% used. Run r12, with a fifth of M6 held back over the macro band:
        939 wires on M6 across the macro band (31%), 747 on M4 across the
        south band (82%), 80 edges over the capacity given and none short of
-       the layers' tracks, and no router violation. Not met: no overflow
+       the layers' tracks, and no router violation. Run r13: 926 wires on
+       M6 across the macro band (31%), 743 on M4 across the south band
+       (82%), 75 edges over the capacity given, none short of the layers'
+       tracks, and no router violation. Not met: no overflow
        against the capacity given (signoff/pending, ``layout:overflow``).
    * - R5
      - With synchronous reset, a region whose busy flops power up at 0 keeps
@@ -135,10 +138,10 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        flops.
      - Gated share by the project's target check
        (``scripts/check_targets.py``), 95.4% against at least 85% on a
-       placement of the RTL before commit 2ba1d39, and 95.2% on r12's
-       placement. Gate enable slack at both corners in the clock report on
-       r12's final database: setup 22.2 to 83.4 ps and hold 245.1 to
-       464.7 ps at SS, setup 221.5 to 387.4 ps and hold 140.7 to 271.2 ps
+       placement of the RTL before commit 2ba1d39, and 95.2% on r12's and
+       r13's placements. Gate enable slack at both corners in the clock
+       report on r13's final database: setup 60.3 to 121.1 ps and hold 276.5
+       to 538.1 ps at SS, setup 244.3 to 418.9 ps and hold 160.9 to 300.0 ps
        at FF. The gates' checks in the whole sign-off of r06.
    * - R11
      - With 5% OCV on about 200 ps of unshared tree, a 40 ps skew target
@@ -148,10 +151,11 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - Skew target of 30 ps without derate. Tap delay from the trunk rate,
        325 ps of insertion in all.
      - Per-region clock report (``scripts/clock_report.tcl``) at both
-       corners on r12's final database: insertion 456.9 ps at SS and
-       311.1 ps at FF, skew 98.6 and 71.6 ps with derates, 58.5 and
-       45.1 ps without (r10: 526.3 and 366.1 ps, 101.0 and 79.3 ps, 59.7
-       and 50.7 ps). Not met: the 380 ps limit at SS, the 60 ps limit and
+       corners on r13's final database: insertion 447.9 ps at SS and
+       318.1 ps at FF, skew 75.7 and 75.6 ps with derates, 46.8 and
+       49.0 ps without (r12: 456.9 and 311.1 ps, 98.6 and 71.6 ps, 58.5 and
+       45.1 ps; r10: 526.3 and 366.1 ps, 101.0 and 79.3 ps, 59.7 and
+       50.7 ps). Not met: the 380 ps limit at SS, the 60 ps limit and
        the 30 ps target (signoff/pending, keys clock:insertion:slow,
        clock:skew:slow and clock:skew:fast).
    * - R12

@@ -131,7 +131,7 @@ placement reports.
      - `r11 <r11_fill_and_signoff_time.rst>`_
    * - r12
      - d82cf3a
-     - GDS, continuous integration, sign-off of slack, electrical and parasitics; trials
+     - GDS, continuous integration, sign-off of slack, electrical and parasitics; sign-off of routing, lvs and drc; whole sign-off run stopped before its end (r13 record); trials
      - -20.6 (SS), +138.6 (FF), extracted; sign-off -34.5 (SS)
      - -0.03; sign-off -0.43
      - +44.5 (SS), +20.1 (FF); sign-off met (+14.2)
@@ -139,3 +139,13 @@ placement reports.
      - 0 router violations
      - 85,360
      - `r12 <r12_macro_band_holdback.rst>`_
+   * - r13
+     - c751375
+     - GDS, continuous integration, sign-off of slack, electrical and parasitics; trials
+     - -7.9 (SS), +139.4 (FF), extracted; sign-off -16.0 (SS)
+     - -0.15; sign-off -0.47
+     - +38.8 (SS), +19.7 (FF); sign-off met (+13.8)
+     - 75 edges over the capacity given, none short of tracks
+     - 0 router violations
+     - 85,058
+     - `r13 <r13_scan_enable_tree.rst>`_
