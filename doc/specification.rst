@@ -930,8 +930,8 @@ The figures of the routed layout (clock tree, track demand, timing on
 extracted wires, drop and the sign-off's checks) stand in the run records and
 in the README's table: r11 and r12 are layouts that whole sign-off runs have
 judged in part, since none has ended (the r12 and r13 records), and r13 the
-layout of the current flow, which the sign-off has judged only for slack,
-electrical and parasitics.
+layout of the current flow, which the sign-off has judged for slack,
+electrical, parasitics, routing, lvs, drc, power and ir, as checks alone.
 
 RTL freeze
 ----------

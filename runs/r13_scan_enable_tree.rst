@@ -219,6 +219,36 @@ At port 5 the path from ``port_req_valid`` takes 285 ps to the ingress
 register, whose clock arrives 57 ps before the reference register's once the
 late and early derates are applied.
 
+Sign-off of routing, lvs, drc, power and ir
+-------------------------------------------
+
+``signoff run --only routing,lvs,drc,power,ir -j 5`` on this layout, with its
+own output folder, from 23:22 UTC (4,566 s), with the pending list of commit
+e9e1b4f, whose ir row still gave r11's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - the router's rule checker and trace find nothing
+   * - lvs
+     - no short and no open: the GDS's metal and vias connect the netlist's
+       pins (1,259 s)
+   * - drc
+     - no rule broken in the 306 of 1,530 windows that the deck ran on
+       (4,282 s); 157,930 markers of 16 rules that stock blocks break too are
+       not judged
+   * - power
+     - 237.65 mW on the bench's workload, the memories at the
+       specification's power
+   * - ir
+     - OPEN: static drop 9.452% on VDD (66.2 mV at rebuffer4728, at
+       228.1, 86.7 um) and 14.481% on VSS (101 mV at the regional gate of
+       port 3, at 239.0, 86.9 um), against 2%; r11's layout, on the same
+       grid, read 9.3% and 16.8%
+
 Whole sign-off run of r12's layout
 ----------------------------------
 

@@ -141,7 +141,7 @@ placement reports.
      - `r12 <r12_macro_band_holdback.rst>`_
    * - r13
      - c751375
-     - GDS, continuous integration, sign-off of slack, electrical and parasitics; trials
+     - GDS, continuous integration, sign-off of slack, electrical and parasitics; sign-off of routing, lvs, drc, power and ir; trials
      - -7.9 (SS), +139.4 (FF), extracted; sign-off -16.0 (SS)
      - -0.15; sign-off -0.47
      - +38.8 (SS), +19.7 (FF); sign-off met (+13.8)

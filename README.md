@@ -15,7 +15,8 @@ The picture shows the final layout of r13, which the committed flow builds
 (cells and macros, nets hidden). Figures come from the records in
 [runs/](runs/runs.rst): r13 is the flow of commit c751375 to GDS, repeated
 exactly by the CI run of that commit, and the sign-off of its slack,
-electrical and parasitics alone; r12 is the flow of commit d82cf3a, the
+electrical and parasitics alone, and of its routing, lvs, drc, power and
+ir alone; r12 is the flow of commit d82cf3a, the
 layout that the sign-off judged for slack, electrical, parasitics, routing,
 lvs and drc alone and that a whole sign-off run judged in part; r11 the flow
 of commit 6f41219 and the layout of the earlier whole runs; r10 the flow of
@@ -46,9 +47,9 @@ and the pending list changed.
 | Insertion delay at SS | at most 380 ps | 447.9 ps with derates (318.1 ps at FF) | r13 |
 | Skew | at most 60 ps with derates, 30 ps target without | 75.7 ps with derates, 46.8 ps without (SS); 75.6 and 49.0 ps (FF) | r13 |
 | Global routing | no overflow | 75 gcell edges over the capacity given after repair (a fifth of M6 held back over the macro band), none short of the layers' own tracks | r13 |
-| Detailed routing | no router violation | flow: none, no wiring fault; sign-off of r12's layout: clean (routing and lvs run alone) | r13, r12 sign-off |
+| Detailed routing | no router violation | flow: none, no wiring fault; sign-off of r13's layout: clean (routing and lvs run alone) | r13, r13 sign-off |
 | Slew | within the sign-off's limit (320 ps) at every pin | sign-off of r13's layout: met in both modes at every corner (r12's: 25 pins over at SS, on the scan enable's tree) | r13 sign-off |
-| IR drop | at most 2% per rail from the bump array | 9.3% (VDD), 16.8% (VSS) at 235.9 mW, the memories at the specification's power | r11 sign-off |
+| IR drop | at most 2% per rail from the bump array | 9.5% (VDD), 14.5% (VSS) at 237.7 mW, the memories at the specification's power | r13 sign-off |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: no whole run has ended on one layout; see Status | r13 record |
 
 ## Status
@@ -78,10 +79,11 @@ checks run alone on r12's and r13's layouts give:
 | slack | setup -34.5 ps at SS in mode func, 93 endpoints, all on input port paths; hold met | setup -16.0 ps at SS in mode func, 109 endpoints, all on input port paths; hold met (+13.8 ps) |
 | electrical | 25 pins over at SS on the scan enable's tree, worst 395 ps; TT and FF met | met at every corner in both modes |
 | parasitics | every net complete | every net complete |
-| routing | clean: no marker, short or open | not run |
-| lvs | no short or open | not run |
-| drc | no rule broken in the 306 windows that the deck ran on (also in the whole run) | not run |
-| ir | not run (r11: 9.3% VDD, 16.8% VSS at 235.9 mW, same grid) | not run |
+| routing | clean: no marker, short or open | clean |
+| lvs | no short or open | no short or open |
+| drc | no rule broken in the 306 windows that the deck ran on (also in the whole run) | no rule broken in the 306 windows that the deck ran on |
+| power | not run (r11: passed, 235.9 mW) | passed, 237.7 mW |
+| ir | not run (r11: 9.3% VDD, 16.8% VSS, same grid) | 9.5% VDD, 14.5% VSS against 2% |
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure;
 rows of checks that have not judged r13's layout keep the figures of the
@@ -107,8 +109,9 @@ tree and routed layout, each seen to fail on its bad input in tests/cases.
 
 Open:
 - No whole sign-off run can end within a session on this layout (see
-  Status); the port audits and the memory scheduler set the time. Routing,
-  lvs, drc and ir have not judged r13's layout.
+  Status); the port audits and the memory scheduler set the time. On r13's
+  layout the sign-off has run slack, electrical, parasitics, routing, lvs,
+  drc, power and ir, as checks alone.
 - Setup misses by 16.0 ps at SS in the sign-off of r13's layout (7.9 ps on
   the flow's extracted wires), all on input port paths. The capture
   registers are clocked 50 to 60 ps before the register that the port
@@ -130,9 +133,10 @@ Open:
 - The clock tree misses the 380 ps insertion limit at SS (447.9 ps with
   derates) and the 60 ps skew limit (75.7 ps at SS, 75.6 ps at FF, with
   derates), and the 30 ps target without derates (46.8 ps).
-- The static drop on r11's layout is 9.3% on VDD and 16.8% on VSS at 235.9 mW (power and ir alone) against 2%, at the memories'
+- The static drop on r13's layout is 9.5% on VDD and 14.5% on VSS at 237.7 mW (power and ir alone) against 2%, at the memories'
   power from the specification (the sign-off reads the memories' Liberty
   views without their placeholder power groups, `make views`). The drop is
+  worst near the centre at the macro band's lower edge; on r11's layout it was
   worst in the 16.5 um channels between the request buffer memories, where one
   M5 strap of each rail serves the channel. A study on r09's layout, outside
   the flow, put the drop of M1 to M4 alone at 2.7% with every layer from M5 up
@@ -149,9 +153,21 @@ Open:
 - The Murphi models (`make model`) pass under the current rules and fail, as
   expected, under the former write rule, pair enable and change rule; they
   are cut down to two ports, as doc/models.rst states.
-- Three mutants survive. Two change no output that the interface defines; the
-  third changes `port_rsp_data` only while `port_rsp_valid` is low, which the
-  bench does not judge.
+- Three mutants survive, and no check drawn from the interface catches them.
+  Every top-level output was traced in every cycle of the bench's eleven runs
+  against hand-written copies of the mutated RTL. The one in the request
+  buffer's head update (`push[2]` held true) changed no output. It touches
+  only the head of an empty queue and the second entry of a queue of one,
+  neither read before a push rewrites it, as long as the allocator never
+  issues from an empty queue (an assertion in every run). The one in port 3's
+  idle flag (`link_valid` left out) shows only with a controller that
+  acknowledges a write before its data beats have passed the transport stage.
+  A bench copy that did so saw `port_req_ready` return 4 or 5 cycles early
+  after 5 of 24 configuration changes, which the interface allows, since it
+  gives no cycle for that return. The one in the reorder buffer's bank enable
+  reads bank 0 on every drain read and changed only `port_rsp_data` while
+  `port_rsp_valid` was low, for which the interface gives no value and which
+  the unmutated design does not hold either.
 - The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
