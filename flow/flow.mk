@@ -65,7 +65,8 @@ XBAR_CHAINS = 16
 RING_CHAINS = 1
 
 # clock tree
-# Clock buffers are SLVT, which repairs may not use. Slew and skew are at SS.
+# Clock buffers, the trunk's buffers and the regional gates are SLVT, which repairs may not use. Slew and
+# skew are at SS.
 TRUNK_LAYERS = M6-M7
 # Taps stand where CLOCK_TAPS puts them (see flow/cts.tcl), moved CLOCK_TAP_PULL of the way toward the branch
 # point. On the placement of the macro band's hold-back, taps at their sinks' medians gave a latest arrival of
@@ -73,9 +74,9 @@ TRUNK_LAYERS = M6-M7
 # 0.9 of the way 508.7, 473.3, 450.5 and 462.3 ps (estimated wires, r12 trials).
 CLOCK_TAPS = strip
 CLOCK_TAP_PULL = 0.7
-CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
 CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_SL
-CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CLOCK_SINK_SLEW = 55
 # slew aim of the tree from the branch point to the taps, whose sinks are the gates and tap buffers
@@ -97,10 +98,11 @@ HOLD_MARGIN = 20
 # routing
 # Detailed routing starts only from global routes with at most ROUTE_OVERFLOW_LIMIT gcell edges over the
 # capacity that the router was given, which the macro band's hold-back lowers: 80 such edges were left after
-# the repairs in r12, none of them short of the layer's own tracks. A detailed route that has not closed in
-# two hours stops with its violations left; they stand in signoff/pending.
+# the repairs in r12, none of them short of the layer's own tracks, and the detailed router closed from 112
+# and 131 with no violation (r14 trials). A detailed route that has not closed in two hours stops with its
+# violations left; they stand in signoff/pending.
 GLOBAL_ROUTE_ITERATIONS = 150
-ROUTE_OVERFLOW_LIMIT = 100
+ROUTE_OVERFLOW_LIMIT = 150
 ROUTE_REPAIR_ROUNDS = 3
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 7200

@@ -6,16 +6,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # M6 runs east-west over the reorder columns, where it is the only free horizontal signal layer, so its
-# straps stand 10.8 um apart and take under 4% of its tracks. M8 and M9 carry no signals and form the mesh
-# that the bumps feed.
+# straps stand 10.8 um apart and take under 4% of its tracks. M7's straps are as wide as its width table
+# allows. M8 and M9 carry no signals and form the mesh that the bumps feed, at the deck's largest width of
+# 2 um with the 1 um spacing that such wires need. On r13's grid (M7 every 21.6 um, M8 and M9 1.6 um wide
+# every 21.6 um) M7 to M9 gave 17 of the 27 mV of VDD's mean drop; with this one they give 4 of 13 (r14).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 21.6 -offset 5.4 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 8.1
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 10.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 8.1
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.48 -offset 3.2
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 6.48 -offset 3.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
