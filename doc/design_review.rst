@@ -69,7 +69,10 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        the layers' tracks, and no router violation. Run r13: 926 wires on
        M6 across the macro band (31%), 743 on M4 across the south band
        (82%), 75 edges over the capacity given, none short of the layers'
-       tracks, and no router violation. Not met: no overflow
+       tracks, and no router violation. Run r14, with a denser M7 grid: 890
+       wires on M6 across the macro band (30%), 751 on M4 across the south
+       band (82%), 131 edges over the capacity given, none short of the
+       layers' tracks, and no router violation. Not met: no overflow
        against the capacity given (signoff/pending, ``layout:overflow``).
    * - R5
      - With synchronous reset, a region whose busy flops power up at 0 keeps
@@ -138,11 +141,11 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        flops.
      - Gated share by the project's target check
        (``scripts/check_targets.py``), 95.4% against at least 85% on a
-       placement of the RTL before commit 2ba1d39, and 95.2% on r12's and
-       r13's placements. Gate enable slack at both corners in the clock
-       report on r13's final database: setup 60.3 to 121.1 ps and hold 276.5
-       to 538.1 ps at SS, setup 244.3 to 418.9 ps and hold 160.9 to 300.0 ps
-       at FF. The gates' checks in the whole sign-off of r06.
+       placement of the RTL before commit 2ba1d39, and 95.2% on r12's, r13's
+       and r14's placements. Gate enable slack at both corners in the clock
+       report on r14's final database: setup 11.7 to 110.1 ps and hold 248.0
+       to 487.4 ps at SS, setup 205.8 to 385.5 ps and hold 148.5 to 273.5 ps
+       at FF (r13: 60.3 to 121.1 and 276.5 to 538.1 ps at SS). The gates' checks in the whole sign-off of r06.
    * - R11
      - With 5% OCV on about 200 ps of unshared tree, a 40 ps skew target
        becomes 60 ps, and the tap delay was taken as 60 ps instead of 66 to
@@ -151,9 +154,10 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - Skew target of 30 ps without derate. Tap delay from the trunk rate,
        325 ps of insertion in all.
      - Per-region clock report (``scripts/clock_report.tcl``) at both
-       corners on r13's final database: insertion 447.9 ps at SS and
-       318.1 ps at FF, skew 75.7 and 75.6 ps with derates, 46.8 and
-       49.0 ps without (r12: 456.9 and 311.1 ps, 98.6 and 71.6 ps, 58.5 and
+       corners on r14's final database: insertion 433.3 ps at SS and
+       312.3 ps at FF, skew 93.9 and 76.5 ps with derates, 56.4 and
+       49.4 ps without (r13: 447.9 and 318.1 ps, 75.7 and 75.6 ps, 46.8 and
+       49.0 ps; r12: 456.9 and 311.1 ps, 98.6 and 71.6 ps, 58.5 and
        45.1 ps; r10: 526.3 and 366.1 ps, 101.0 and 79.3 ps, 59.7 and
        50.7 ps). Not met: the 380 ps limit at SS, the 60 ps limit and
        the 30 ps target (signoff/pending, keys clock:insertion:slow,

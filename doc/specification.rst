@@ -147,7 +147,7 @@ keep-out gap between the columns of ports 3 and 4), counted from the route
 guides; tracks are counted over each band's height at the layer's pitch,
 before straps and macro blockages.
 
-.. list-table:: Wires across the centre cut at global route (r13, r12 in brackets)
+.. list-table:: Wires across the centre cut at global route (r14, r13 in brackets)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -157,24 +157,24 @@ before straps and macro blockages.
      - M6
      - Planned
    * - Macro
-     - 46 of 5,331 (52)
-     - 429 of 3,998 (435)
-     - 926 of 2,998, 31% (939, 31%)
+     - 51 of 5,331 (46)
+     - 421 of 3,998 (429)
+     - 890 of 2,998, 30% (926, 31%)
      - 2,130 on M6 (71%)
    * - Middle
-     - 281 of 1,141 (320)
-     - 389 of 856 (408)
-     - 368 of 642 (384)
+     - 327 of 1,141 (281)
+     - 415 of 856 (389)
+     - 347 of 642 (368)
      - 1,120 with the south band
    * - South
-     - 820 of 1,215 (798)
-     - 743 of 911, 82% (747, 82%)
-     - 450 of 683 (453)
+     - 903 of 1,215 (820)
+     - 751 of 911, 82% (743, 82%)
+     - 454 of 683 (450)
      - see middle
    * - North
-     - 1 of 502 (3)
-     - 8 of 376 (4)
-     - 0 of 282 (1)
+     - 1 of 502 (1)
+     - 6 of 376 (8)
+     - 1 of 282 (0)
      - local logic
 
 The counts at the cut are below the plan's, since the lane multiplexers of
@@ -189,15 +189,38 @@ port 4 (x = 285 um) the final wiring then uses 97 to 117 of every 156 M6
 tracks per 10 um from y = 100 to 250 um, where r11 used 131 to 143 from
 y = 60 to 200 um and 6 to 81 above y = 220 um, and the detailed router
 closes (r12).
-Global routing leaves 75 gcell edges over the capacity that it is given
-(r13), none of them short of the layer's own tracks.
+Global routing leaves 131 gcell edges over the capacity that it is given
+(r14; 75 in r13), none of them short of the layer's own tracks, and the
+detailed router closes from up to 150.
 
 Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails, M5 and M6 straps over the cells and macros and
 M7 to M9 straps above them. The macros' supply pins on M4 are reached from
-M5. The sources are a 50 um array of bump points on each rail, as given in the
+M5.
+
+.. list-table:: Straps of each rail
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch for each rail
+   * - M5
+     - 0.12 um
+     - 10.8 um (5.4 um over the macros)
+   * - M6
+     - 0.288 um
+     - 21.6 um
+   * - M7
+     - 0.544 um, the widest of its table
+     - 10.8 um
+   * - M8, M9
+     - 2.0 um, the deck's widest
+     - 6.48 um
+
+M5 and M6 carry signals over the logic channels and the macro band, so
+their straps are kept sparse. M8 and M9 carry none. The sources are a 50 um array of bump points on each rail, as given in the
 Wolin-MXB integration notes, section Power. The static drop limit of 2% per
 rail is this block's share of the chip's drop. The macros draw an estimated
 65.6 mW at full rate (1.6 mW for each of 32 reorder macros and 0.9 mW for
@@ -229,7 +252,7 @@ placed netlist in four-state simulation and checks the place of each flop in
 its chain. On a placement of the RTL before commit 2ba1d39 it found 16 chains
 of 2,121 or 2,122 flops and a ring chain of 56 flops (34,003 scan flops in
 all), and passed. It fails on its bad input, in which two chains are swapped.
-On the placements of r12 and r13 it finds 16 chains of up to 2,139 flops and
+On the placements of r12 to r14 it finds 16 chains of up to 2,139 flops and
 the ring chain of 56 (34,268 scan flops), and passes.
 
 ``scan_en`` reaches every scan flop's enable through a buffer tree that the
@@ -237,7 +260,7 @@ repairs build. Mission mode holds it low by case analysis, under which the
 timer reads the tree's slews at about half their value, so the flow's slew and
 capacitance repair lifts the case for its run, and aims 10% under the limit
 (r13 record). The sign-off finds every pin of the tree within the 320 ps
-limit on r13's layout, where it found 25 over on r12's.
+limit on r13's and r14's layouts, where it found 25 over on r12's.
 
 Clock tree
 ~~~~~~~~~~
@@ -252,8 +275,9 @@ pair gates in the south band. The flow moves each gate and each ungated tap
 0.7 of the way from there toward the branch point, which shortens the tree
 from the branch point more than it lengthens the leaf trees: the latest
 arrival at SS after the tree fell from 535.0 ps to 450.5 ps on estimated
-wires (r12 trials), and the final database reads 447.9 ps with derates at SS
-(r13), against 456.9 ps in r12 and 526.3 ps in r11. The port ingress registers with ``port_req_ready``
+wires (r12 trials), and the final database reads 433.3 ps with derates at SS
+(r14), against 447.9 ps in r13, 456.9 ps in r12 and 526.3 ps in r11. The
+regional gates and the trunk's buffers are SLVT cells. The port ingress registers with ``port_req_ready``
 and the count of data beats due, the allocator, the configuration unit, the
 reset synchronizer and every copy of the lane priority counter (section
 Response path) are clocked from ungated taps. The copies put three ungated
@@ -284,16 +308,20 @@ core of 501.07 x 294.84 um the branch point lies about 35 um further from the
 pin and the farthest tap about 20 um further from the branch point, which adds
 about 17 ps at the trunk rate, for about 342 ps without derate and 359 ps with
 it. The trees built so far miss the limit at SS: 526.3 ps in r11,
-456.9 ps in r12 and 447.9 ps in r13, all with derates (see the pending list).
+456.9 ps in r12, 447.9 ps in r13 and 433.3 ps in r14, all with derates (see
+the pending list). The leaf trees take most of it, 224 ps below the gate
+on r13's latest path and 280 ps on that of an r14 trial, in place of the
+table's 100 ps, because the registers of a region
+are not held to its strip and spread over about 150 x 250 um.
 
 Ungated flops must stay below 15% of ``xbar_clk`` flops. The project's target
 check (``scripts/check_targets.py``) found 95.4% of ``xbar_clk`` flops behind a
 regional gate on a placement of the RTL before commit 2ba1d39, which added
-the counter copies in the pair regions; on the placements of r12 and r13 it
+the counter copies in the pair regions; on the placements of r12 to r14 it
 finds 95.2%. The per-region clock report (``scripts/clock_report.tcl``) gives
-insertion, skew and enable slack for each gate at both corners; on r13's final
-database the gates' enable slack is 60.3 to 121.1 ps for setup and 276.5 to
-538.1 ps for hold at SS, and 244.3 to 418.9 ps and 160.9 to 300.0 ps at FF
+insertion, skew and enable slack for each gate at both corners; on r14's final
+database the gates' enable slack is 11.7 to 110.1 ps for setup and 248.0 to
+487.4 ps for hold at SS, and 205.8 to 385.5 ps and 148.5 to 273.5 ps at FF
 (with derates).
 
 Port timing reference
@@ -929,9 +957,11 @@ against at most 32%.
 The figures of the routed layout (clock tree, track demand, timing on
 extracted wires, drop and the sign-off's checks) stand in the run records and
 in the README's table: r11 and r12 are layouts that whole sign-off runs have
-judged in part, since none has ended (the r12 and r13 records), and r13 the
-layout of the current flow, which the sign-off has judged for slack,
-electrical, parasitics, routing, lvs, drc, power and ir, as checks alone.
+judged in part, since none has ended (the r12 and r13 records), r13 a
+layout that the sign-off has judged for slack, electrical, parasitics,
+routing, lvs, drc, power and ir, as checks alone, and r14 the layout of the
+current flow, which it has judged for the same checks and for grid,
+placement, macros and corners, each alone.
 
 RTL freeze
 ----------

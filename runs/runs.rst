@@ -149,3 +149,13 @@ placement reports.
      - 0 router violations
      - 85,058
      - `r13 <r13_scan_enable_tree.rst>`_
+   * - r14
+     - bc5cfd9
+     - GDS, continuous integration, sign-off of slack, electrical and parasitics; sign-off of power and ir; sign-off of routing, lvs and drc; trials
+     - -6.5 (SS), +116.8 (FF), extracted; sign-off -16.9 (SS)
+     - -0.01; sign-off -0.14
+     - +44.0 (SS), +18.6 (FF); sign-off met (+11.2)
+     - 131 edges over the capacity given, none short of tracks
+     - 0 router violations
+     - 85,066
+     - `r14 <r14_upper_supply_mesh.rst>`_
