@@ -146,14 +146,16 @@ picture: doc/layout.png
 congestion: $(FLOW_DIR)/reports/congestion.rpt
 
 # each stage runs in its own session and leaves a checkpoint and a log
+# A script run in several sessions takes their settings as environment words (2) and a suffix for the
+# session's name and log (3).
 define run_stage
 	@mkdir -p $(FLOW_DIR)
-	@echo "stage $(1)"
+	@echo "stage $(1)$(3)"
 	@start=$$(date +%s); \
-	if $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1; then \
-	  echo "stage $(1) done in $$(( $$(date +%s) - start )) s"; \
+	if $(2) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1)$(3).log 2>&1; then \
+	  echo "stage $(1)$(3) done in $$(( $$(date +%s) - start )) s"; \
 	else \
-	  tail -30 $(FLOW_DIR)/$(1).log; echo "stage $(1) failed, see $(FLOW_DIR)/$(1).log"; exit 1; \
+	  tail -30 $(FLOW_DIR)/$(1)$(3).log; echo "stage $(1)$(3) failed, see $(FLOW_DIR)/$(1)$(3).log"; exit 1; \
 	fi
 endef
 
@@ -212,6 +214,34 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 # the README's copy is scaled down (ImageMagick), since the viewer draws no cells at small widths
 doc/layout.png: $(FLOW_DIR)/layout.png
 	convert $< -resize 1000x -colors 64 $@
+
+# hand-off views for chip integration, outside continuous integration
+# Each corner's timing view is written in a session of its own, since with both corners loaded the fast
+# view can take the slow corner's delays. The constraints are written with both corners loaded, as in the
+# final stage, so that each port budget's reference register is the one nearest the mean clock arrival at
+# both corners.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/handoff.tcl flow/libraries.tcl flow/rc.tcl
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/wolin_mxb,_SS.lib _FF.lib .lef _func.sdc _shift.sdc .v .spef .gds)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/wolin_mxb_SS.lib: $(HANDOFF_INPUTS) constraints/func.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,handoff,HANDOFF_VIEW=timing CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR),_slow)
+
+$(HANDOFF_DIR)/wolin_mxb_FF.lib: $(HANDOFF_INPUTS) constraints/func.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,handoff,HANDOFF_VIEW=timing CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR),_fast)
+
+$(addprefix $(HANDOFF_DIR)/wolin_mxb,.lef _func.sdc _shift.sdc) &: $(HANDOFF_INPUTS) constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,handoff,HANDOFF_VIEW=abstract CORNER='slow fast' HANDOFF_DIR=$(HANDOFF_DIR),_abstract)
+
+$(HANDOFF_DIR)/wolin_mxb.%: $(FLOW_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
 
 # the check is seen to fail on a bad floorplan in every one of its parts
 check-floorplan: $(FLOW_DIR)/3_place.def
