@@ -180,21 +180,158 @@ are entered here once it is frozen.
 Hand-off views
 --------------
 
-Every view is built by the repository's Makefile from its own checkout.
+``make handoff`` writes the views that chip integration takes into
+``build/handoff``, from the final database, its SPEF and its GDS. It runs three
+sessions of the router's timer on ``flow/handoff.tcl``, one for each corner's
+timing view and one for the abstract and the constraints, and copies the
+rest. The target is not part of continuous integration. The figures below
+come from the hand-off run of commit 7d98ccb on r14's final database, in which
+the three sessions took 29, 30 and 22 s at 2 threads, in at most 2.6 GB of
+memory.
 
-===============  ===================================================================
-View             Content
-===============  ===================================================================
-Routed database  The placed and routed block
-GDS              Layout with the macros merged
-LEF              Abstract with pins, obstructions and supply pins
-Liberty          Timing model of the block at the sign-off corners
-Netlist          Scan-inserted gate-level netlist
-SPEF             Extracted parasitics
-SDC              Constraints for ``func`` and ``shift``
-Clock report     Insertion delay, skew and enable slack of every region at both
-                 corners, and the mean arrival of each clock at the port registers
-===============  ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40 28
 
-None of these views has been built yet. Figures that rest on the macros'
-typical-only Liberty are estimates.
+   * - File
+     - Size
+     - Content
+     - Made by
+   * - ``wolin_mxb.lef``
+     - 1.1 MB
+     - Abstract of the 505.39 x 299.16 um die with its 6,435 pins. The 6,433
+       signal pins stand on the die outline on the layers of the final DEF,
+       M5 in the north and south strips, M4 for 56 pins on the west edge and
+       M6 for ``xbar_clk``. ``VDD`` and ``VSS`` are 77 M9 straps each. Every
+       layer from M1 to M9, and the threshold voltage layers, is obstructed
+       over the whole die, so the top reaches the block only at its pins.
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``wolin_mxb_SS.lib``, ``wolin_mxb_FF.lib``
+     - 16.7 MB, 16.9 MB
+     - Timing view of mode ``func`` at SS and at the fast corner
+     - ``write_timing_model``, one session a corner
+   * - ``wolin_mxb.v``
+     - 43.9 MB
+     - Final netlist, without the fill and decoupling cells
+     - Copy of the final stage's netlist
+   * - ``wolin_mxb.spef``
+     - 646.8 MB
+     - Extracted parasitics of the final database
+     - Copy of the final stage's SPEF
+   * - ``wolin_mxb_func.sdc``, ``wolin_mxb_shift.sdc``
+     - 2.5 MB each
+     - Constraints of each mode with every port budget's reference register
+       written out
+     - ``write_sdc``, both corners loaded
+   * - ``wolin_mxb.gds``
+     - 416.7 MB
+     - Layout with the cells and macros merged
+     - Copy of the final GDS
+
+The per-region clock report is not among these files and comes from
+``make clock-report``.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written in a session that holds its own corner alone.
+Written with both corners loaded in a trial on the same database, the fast
+view took the slow corner's minimum periods (832.3 ps for ``xbar_clk`` and
+753.8 ps for ``ring_clk``) and slow setup values at some inputs, while its
+clock-to-output times were right.
+
+The views are written from ``constraints/func.sdc`` without its
+``set_driving_cell`` line, which the session turns into a command that does
+nothing. A model writer may count the clock port's driver into every arc.
+With this router, an SS view written with the drivers was the same as the one
+without them, table for table. The views' times match the flat block timed
+without derates, so the on-chip variation derates and the macros' extra 10%
+are left to the top.
+
+Each view has all 6,433 signal pins, 3,231 inputs and 3,202 outputs, with
+``xbar_clk`` and ``ring_clk`` as clock pins. Every input other than the
+clocks has a setup arc, except ``scan_en``, which mode ``func`` holds low,
+and a hold arc, except ``scan_en`` and the two resets, whose hold the
+constraints do not check. Every output has a clock-to-output arc, and there
+is no arc from an input to an output. The views leave out the exceptions
+with ``-to``, which in mode ``func`` are the bounds between ``xbar_clk`` and
+``ring_clk``. The area that the views state is that of the cells,
+83,312.9 um2, not that of the die.
+
+The figures were read from the views in the router's timer, with the clock
+propagated and zero latency at the pin, a 0 ps slew at the clock pin and
+5 fF on the output. The flat block is the final database at the same corner,
+on its SPEF, with the two clocks, ``scan_en`` held low and no derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - SS
+     - Fast corner
+   * - Clock-to-output of ``port_req_ready[0]``, rise and fall
+     - 613.9 and 610.9 ps (flat block 613.2 and 610.6)
+     - 402.8 and 405.9 ps (flat block 402.4 and 405.5)
+   * - Shortest clock-to-output of ``port_req_ready[0]``
+     - 592.9 ps (flat block 593.4)
+     - 391.7 ps (flat block 391.7)
+   * - Setup of ``port_req_valid[0]`` to ``xbar_clk``
+     - -37.8 ps (flat block -70.5)
+     - -86.9 ps (flat block -107.9)
+   * - Hold of ``port_req_valid[0]`` to ``xbar_clk``
+     - 212.9 ps (flat block 183.5)
+     - 185.5 ps (flat block 165.7)
+   * - ``xbar_clk`` tree, earliest and latest sink
+     - 334.8 and 402.3 ps
+     - 234.8 and 292.7 ps
+   * - Minimum period of ``xbar_clk`` and ``ring_clk``
+     - 832.3 and 753.8 ps
+     - 716.2 and 414.1 ps
+
+The clock-to-output times agree with the flat block within 0.7 ps. The setup
+and hold of ``port_req_valid[0]`` are 20 to 33 ps more pessimistic in the
+views than in the flat block.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are the constraints of ``func`` and ``shift`` as the timer holds
+them once the sign-off helper has chosen the reference registers of the port
+budgets on the extracted clock tree. Both corners are loaded, so that each
+reference is the register nearest the mean arrival at both. In both modes the
+``xbar_clk`` or ``scan_clk`` budgets refer to
+``u_port5.u_ingress.ingress_data[70]$_DFF_P_/CLK`` and the ``ring_clk``
+budgets to ``u_ring.ring_out_data[5]$_DFFE_PP_/CLK``.
+
+The files hold no port drivers. The timer writes a driver with the library
+that it was found in, which is the SS library, and a session with only the
+fast corner's libraries stopped reading such a file at that line in a
+trial. A stand-alone timing of the block adds the drivers that section Port
+timing states. Read back on the final database, the files give these worst
+slacks. The flow's clock report, with the drivers and with each corner's own
+reference register, gives -6.5 ps setup and 44.0 ps hold at SS, and 116.8 ps
+and 18.6 ps at the fast corner. With the drivers, the func file gave -4.7 ps
+setup and 45.7 ps hold at SS in a trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - File
+     - Setup, SS
+     - Hold, SS
+     - Setup, fast
+     - Hold, fast
+   * - ``wolin_mxb_func.sdc``
+     - 0.8 ps
+     - 12.1 ps
+     - 116.8 ps
+     - 8.0 ps
+   * - ``wolin_mxb_shift.sdc``
+     - 480.0 ps
+     - 12.1 ps
+     - 665.1 ps
+     - 8.0 ps
+
+Figures that rest on the macros' typical-only Liberty are estimates.

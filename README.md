@@ -189,6 +189,7 @@ Open:
 | `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | Flow stages, each leaving a checkpoint under `build/`; `make final` also streams the GDS |
 | `make picture` | The layout picture of the final design |
 | `make clock-report`, `make check-layout` | The per-region clock report at both corners and the routed layout's check |
+| `make handoff` | The views that chip integration takes (abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and the GDS), written into `build/handoff` from the final layout outside CI, as the Wolin-MXB integration notes describe under Hand-off views |
 | `make model` | The Murphi models (outside CI, needs the `rumur` package) |
 | `make signoff` | The whole sign-off run on the final layout (seven hours or more on this layout, and most of the machine's memory; the port audits of the two modes set the time, see Status) |
 
