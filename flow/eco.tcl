@@ -27,6 +27,65 @@ report_worst_slack -min -digits 1 >> $report_dir/5_eco_before.txt
 report_electrical $report_dir/5_eco_electrical_before.txt
 puts [exec cat $report_dir/5_eco_before.txt]
 
+# surplus hold buffers
+# Hold repair on the global routes pads input paths for wires that detailed routing then shortens: on r14's
+# layout the endpoints that missed setup at SS in the sign-off had 46 to 71 ps of hold slack at FF, behind
+# up to six hold buffers each. A hold buffer on a path under the setup margin at SS is taken out where the
+# hold slack through it at FF, less its own delay and a guard, still meets the hold margin, and the nets
+# that it joined are routed again.
+set block [ord::get_db_block]
+set late [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) \
+  -group_path_count 100000 -endpoint_path_count 1]
+set hold_buffers {}
+foreach path $late {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [$pin instance]
+    if {$inst ne "NULL" && [get_property $pin direction] eq "output" && [regexp {^hold\d+$} [get_full_name $inst]]} {
+      lappend hold_buffers [get_full_name $inst]
+    }
+  }
+}
+set guard 3.0
+set removed {}
+set touched {}
+global_route -start_incremental
+foreach name [lsort -unique $hold_buffers] {
+  set through [lindex [find_timing_paths -path_delay min -corner fast -through [get_pins $name/Y]] 0]
+  if {$through eq ""} continue
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+    [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+  if {[get_property $through slack] - $delay - $guard < $::env(ECO_HOLD_MARGIN)} continue
+  set inst [$block findInst $name]
+  lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  remove_buffers $name
+  lappend removed $name
+}
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set file [open $report_dir/5_eco_hold_buffers.txt w]
+puts $file "[llength $removed] of [llength [lsort -unique $hold_buffers]] hold buffers on paths under the setup margin taken out"
+foreach name $removed {
+  puts $file $name
+}
+close $file
+puts "eco: [llength $removed] of [llength [lsort -unique $hold_buffers]] hold buffers taken out"
+if {[llength $removed] > 0} {
+  set layers [split $::env(SIGNAL_LAYERS) -]
+  detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -droute_time_limit $::env(ECO_TIME_LIMIT) -verbose 1
+  extract_wires $rules 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # repair rounds, each routed in detail and extracted again; a round that loses is taken back
 if {$::env(ECO_ROUNDS) > 0} {
   set layers [split $::env(SIGNAL_LAYERS) -]

@@ -115,7 +115,10 @@ ROUTE_TIME_LIMIT = 7200
 # trial); in r12 they took setup from -23.2 to -21.4 ps (TNS -461.5 to -42.2 ps) and hold from +13.3 to
 # +20.0 ps, on the flow's extracted reading.
 ECO_ROUNDS = 2
-ECO_SETUP_MARGIN = 0
+# The flow's extraction read the input port paths about 10 ps faster than the sign-off did on r14's layout
+# (-6.5 against -16.9 ps), so the ECO aims 15 ps above zero. Hold buffers on the paths under this margin
+# are taken out first where the fast corner's hold allows it (flow/eco.tcl).
+ECO_SETUP_MARGIN = 15
 ECO_HOLD_MARGIN = 20
 ECO_TIME_LIMIT = 3600
 
