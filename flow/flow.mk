@@ -99,10 +99,10 @@ HOLD_MARGIN = 20
 # Detailed routing starts only from global routes with at most ROUTE_OVERFLOW_LIMIT gcell edges over the
 # capacity that the router was given, which the macro band's hold-back lowers: 80 such edges were left after
 # the repairs in r12, none of them short of the layer's own tracks, and the detailed router closed from 112
-# and 131 with no violation (r14 trials). A detailed route that has not closed in two hours stops with its
-# violations left; they stand in signoff/pending.
+# and 131 (r14 trials) and from 229 (r15) with no violation. A detailed route that has not closed in two
+# hours stops with its violations left; they stand in signoff/pending.
 GLOBAL_ROUTE_ITERATIONS = 150
-ROUTE_OVERFLOW_LIMIT = 150
+ROUTE_OVERFLOW_LIMIT = 250
 ROUTE_REPAIR_ROUNDS = 3
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 7200

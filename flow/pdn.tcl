@@ -5,16 +5,48 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M6 runs east-west over the reorder columns, where it is the only free horizontal signal layer, so its
-# straps stand 10.8 um apart and take under 4% of its tracks. M7's straps are as wide as its width table
-# allows. M8 and M9 carry no signals and form the mesh that the bumps feed, at the deck's largest width of
-# 2 um with the 1 um spacing that such wires need. On r13's grid (M7 every 21.6 um, M8 and M9 1.6 um wide
-# every 21.6 um) M7 to M9 gave 17 of the 27 mV of VDD's mean drop; with this one they give 4 of 13 (r14).
+# M7's straps are as wide as its width table allows. M8 and M9 carry no signals and form the mesh that the
+# bumps feed, at the deck's largest width of 2 um with the 1 um spacing that such wires need. On r13's grid
+# (M7 every 21.6 um, M8 and M9 1.6 um wide every 21.6 um) M7 to M9 gave 17 of the 27 mV of VDD's mean drop;
+# with this one they gave 4 of 13 (r14).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7 -snap_to_grid
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 21.6 -offset 5.4 -snap_to_grid
+
+# M6 by band
+# M6 runs east-west over the reorder columns, where it is the only free horizontal signal layer, so there
+# each rail's straps stand 21.6 um apart. Above and below the columns each rail's straps stand 10.8 um
+# apart, at 0.16 um, so that no row lies more than 5.4 um from a strap of either rail for about 1.5 times
+# the tracks. On r14's grid the rows along the core's edges and between the request buffers and the
+# columns lay up to 19 um from a VDD strap, and M5 gave the largest share of the drop.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set columns_bottom $core_top
+set columns_top $core_bottom
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set columns_bottom [expr {min($columns_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+    set columns_top [expr {max($columns_top, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+
+# strap sets of the three bands, one strap of each rail a set, the bands' sets apart by half a pitch
+set column_pitch 21.6
+set band_pitch 10.8
+set first_column_strap [expr {ceil(($columns_bottom - $core_bottom - 5.4) / $column_pitch)}]
+set last_column_strap [expr {floor(($columns_top - $core_bottom - 5.4 - $column_pitch / 2.0) / $column_pitch)}]
+set column_offset [expr {5.4 + $first_column_strap * $column_pitch}]
+set column_sets [expr {int($last_column_strap - $first_column_strap) + 1}]
+set south_sets [expr {int(floor(($column_offset - 5.4 - 8.1) / $band_pitch)) + 1}]
+set north_offset [expr {$column_offset + ($column_sets - 1) * $column_pitch + $column_pitch / 2.0 + $band_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M6 -width 0.16 -pitch $band_pitch -offset 2.7 -number_of_straps $south_sets -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $column_pitch -offset $column_offset -number_of_straps $column_sets -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.16 -pitch $band_pitch -offset $north_offset -snap_to_grid
+puts [format "pdn: M6 columns %.2f to %.2f um, %d sets from %.2f, %d band sets below, band sets above from %.2f" \
+  $columns_bottom $columns_top $column_sets $column_offset $south_sets $north_offset]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 8.1
 add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.48 -offset 3.2
 add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 6.48 -offset 3.2
