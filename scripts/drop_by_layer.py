@@ -9,18 +9,20 @@ current-weighted mean drop.
     drop_by_layer.py --current ir/VDD.current.csv --def 6_final.def --net VDD --amps 0.341 \
         --ohms M1=1.268,M2=0.832,...
 
-The script fails on a metal layer that carries current but has no straps of one width in the DEF, on a layer
-without a sheet resistance, and on a line that it can't read.
+Each segment takes the width of the strap that it lies on, so a layer may have straps of several widths. The
+script fails on a segment of M1, M2 or M5 and above that lies on no strap of the DEF, on a layer without a
+sheet resistance, and on a line that it can't read.
 """
 
 import argparse
+import bisect
 import csv
 import re
 import sys
 
 
 def strap_widths(path, net):
-    """Drawn widths of the net's special wires on each layer, in um."""
+    """Drawn width of each of the net's special wires, in um, by layer and centre line."""
     widths = {}
     units = None
     inside = False
@@ -45,12 +47,51 @@ def strap_widths(path, net):
             if current != net:
                 continue
             # a via's entry has no width
-            for layer, width in re.findall(r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE (?:STRIPE|FOLLOWPIN)", line):
-                if int(width) > 0:
-                    widths.setdefault(layer, set()).add(int(width) / units)
+            pattern = r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE (?:STRIPE|FOLLOWPIN) \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)"
+            for layer, width, x1, y1, x2, y2 in re.findall(pattern, line):
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                if int(width) == 0 or (x1 != x2) == (y1 != y2):
+                    continue
+                if y1 == y2:
+                    key = (layer, "y", int(y1))
+                    span = sorted((int(x1), int(x2)))
+                else:
+                    key = (layer, "x", int(x1))
+                    span = sorted((int(y1), int(y2)))
+                widths.setdefault(key, []).append((span[0], span[1], int(width) / units))
     if units is None:
         sys.exit(f"{path}: no UNITS")
-    return widths
+    return widths, units
+
+
+def strap_index(widths, units):
+    """{(layer, direction): (sorted centres, their straps, widest half width)} for quick lookup."""
+    index = {}
+    for (layer, direction, centre), straps in widths.items():
+        for first, last, width in straps:
+            index.setdefault((layer, direction), []).append((centre, first, last, width))
+    for key, straps in index.items():
+        straps.sort()
+        index[key] = ([strap[0] for strap in straps], straps, max(strap[3] for strap in straps) * units / 2 + 1)
+    return index
+
+
+def width_of(index, units, layer, start, end):
+    """Width of the strap whose outline holds a segment of the drop analysis, or None. A wide strap is
+    meshed across its width too, so a segment may run across the strap."""
+    points = [tuple(round(value * units) for value in point) for point in (start, end)]
+    for direction, along, across in (("y", 0, 1), ("x", 1, 0)):
+        if (layer, direction) not in index:
+            continue
+        centres, straps, reach = index[(layer, direction)]
+        middle = (points[0][across] + points[1][across]) / 2
+        for position in range(bisect.bisect_left(centres, middle - reach), bisect.bisect_right(centres, middle + reach)):
+            centre, first, last, width = straps[position]
+            half = width * units / 2 + 1
+            if all(first - 1 <= point[along] <= last + 1 and abs(point[across] - centre) <= half for point in points):
+                return width
+    return None
 
 
 def main():
@@ -66,9 +107,11 @@ def main():
     for item in args.ohms.split(","):
         layer, value = item.split("=")
         ohms[layer] = float(value)
-    widths = strap_widths(args.def_file, args.net)
+    widths, units = strap_widths(args.def_file, args.net)
+    index = strap_index(widths, units)
 
     loss = {}
+    unmatched = {}
     with open(args.current) as handle:
         rows = csv.reader(handle)
         next(rows)
@@ -78,25 +121,30 @@ def main():
             if row[0] != row[3]:
                 continue
             layer = row[0]
-            length = abs(float(row[1]) - float(row[4])) + abs(float(row[2]) - float(row[5]))
-            loss.setdefault(layer, [0.0, length])
-            loss[layer][0] += float(row[6]) ** 2 * length
+            start, end = (float(row[1]), float(row[2])), (float(row[4]), float(row[5]))
+            length = abs(start[0] - end[0]) + abs(start[1] - end[1])
+            width = width_of(index, units, layer, start, end)
+            if width is None:
+                unmatched[layer] = unmatched.get(layer, 0) + 1
+                continue
+            loss.setdefault(layer, [0.0, set()])
+            loss[layer][0] += float(row[6]) ** 2 * length / width
+            loss[layer][1].add(width)
 
     total = 0.0
     lines = []
-    for layer in sorted(loss):
+    for layer in sorted(set(loss) | set(unmatched)):
+        if layer in unmatched and layer not in ("M3", "M4"):
+            sys.exit(f"{layer}: {unmatched[layer]} segments of {args.net} lie on no strap of the DEF")
+        if layer not in loss:
+            lines.append(f"{layer:4s}   not counted: no straps of the net, only cell and macro pins")
+            continue
         if layer not in ohms:
             sys.exit(f"no sheet resistance for {layer}")
-        found = widths.get(layer, set())
-        if len(found) != 1:
-            if layer in ("M3", "M4") and not found:
-                lines.append(f"{layer:4s}   not counted: no straps of the net, only cell and macro pins")
-                continue
-            sys.exit(f"{layer}: straps of {args.net} have widths {sorted(found)} in the DEF, not one")
-        width = found.pop()
-        watts = loss[layer][0] * ohms[layer] / width
+        watts = loss[layer][0] * ohms[layer]
         total += watts
-        lines.append(f"{layer:4s} {1e3 * watts / args.amps:6.1f} mV  (width {width:g} um)")
+        shown = " and ".join(f"{width:g}" for width in sorted(loss[layer][1]))
+        lines.append(f"{layer:4s} {1e3 * watts / args.amps:6.1f} mV  (width {shown} um)")
     print(f"{args.net}: share of the current-weighted mean drop by layer, at {args.amps:g} A")
     print("\n".join(lines))
     print(f"all  {1e3 * total / args.amps:6.1f} mV")
