@@ -144,9 +144,9 @@ at bump points on a 50 um array over the block, which is the source model of
 the block's IR analysis. The block is held to a static drop of 2% per rail
 from those points. Drop in the chip's grid above them adds to it and is
 counted at chip level. The 48 macros draw an estimated 65.6 mW at full rate.
-On the bench's sustained workload the block draws 238.6 mW at TT, with the
-macros at that estimate (sign-off of r14's layout), and its own static drop is
-7.2% on VDD and 9.7% on VSS, over the 2% that it is held to.
+On the bench's sustained workload the block draws 238.5 mW at TT, with the
+macros at that estimate (sign-off of r15's layout), and its own static drop is
+5.2% on VDD and 5.5% on VSS, over the 2% that it is held to.
 
 Scan
 ----

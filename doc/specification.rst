@@ -147,7 +147,7 @@ keep-out gap between the columns of ports 3 and 4), counted from the route
 guides; tracks are counted over each band's height at the layer's pitch,
 before straps and macro blockages.
 
-.. list-table:: Wires across the centre cut at global route (r14, r13 in brackets)
+.. list-table:: Wires across the centre cut at global route (r15, r14 in brackets)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -157,24 +157,24 @@ before straps and macro blockages.
      - M6
      - Planned
    * - Macro
-     - 51 of 5,331 (46)
-     - 421 of 3,998 (429)
-     - 890 of 2,998, 30% (926, 31%)
+     - 49 of 5,331 (51)
+     - 414 of 3,998 (421)
+     - 927 of 2,998, 31% (890, 30%)
      - 2,130 on M6 (71%)
    * - Middle
-     - 327 of 1,141 (281)
-     - 415 of 856 (389)
-     - 347 of 642 (368)
+     - 297 of 1,141 (327)
+     - 401 of 856 (415)
+     - 354 of 642 (347)
      - 1,120 with the south band
    * - South
-     - 903 of 1,215 (820)
-     - 751 of 911, 82% (743, 82%)
-     - 454 of 683 (450)
+     - 859 of 1,215 (903)
+     - 780 of 911, 86% (751, 82%)
+     - 478 of 683 (454)
      - see middle
    * - North
      - 1 of 502 (1)
-     - 6 of 376 (8)
-     - 1 of 282 (0)
+     - 7 of 376 (6)
+     - 0 of 282 (1)
      - local logic
 
 The counts at the cut are below the plan's, since the lane multiplexers of
@@ -189,9 +189,9 @@ port 4 (x = 285 um) the final wiring then uses 97 to 117 of every 156 M6
 tracks per 10 um from y = 100 to 250 um, where r11 used 131 to 143 from
 y = 60 to 200 um and 6 to 81 above y = 220 um, and the detailed router
 closes (r12).
-Global routing leaves 131 gcell edges over the capacity that it is given
-(r14; 75 in r13), none of them short of the layer's own tracks, and the
-detailed router closes from up to 150.
+Global routing leaves 229 gcell edges over the capacity that it is given
+(r15; 131 in r14), all with free tracks of their layer, and the detailed
+router closes from up to 250.
 
 Power grid
 ~~~~~~~~~~
@@ -209,9 +209,12 @@ M5.
    * - M5
      - 0.12 um
      - 10.8 um (5.4 um over the macros)
-   * - M6
+   * - M6, over the reorder columns
      - 0.288 um
      - 21.6 um
+   * - M6, above and below the columns
+     - 0.16 um
+     - 10.8 um
    * - M7
      - 0.544 um, the widest of its table
      - 10.8 um
@@ -220,7 +223,11 @@ M5.
      - 6.48 um
 
 M5 and M6 carry signals over the logic channels and the macro band, so
-their straps are kept sparse. M8 and M9 carry none. The sources are a 50 um array of bump points on each rail, as given in the
+their straps are kept sparse, and M6 is the only horizontal signal layer over
+the columns. Above and below them M6's straps stand twice as close, so that
+no row lies more than 5.4 um from a strap of either rail; the drop fell from
+7.18% to 5.22% on VDD and from 9.70% to 5.46% on VSS with them (r15 record).
+M8 and M9 carry none. The sources are a 50 um array of bump points on each rail, as given in the
 Wolin-MXB integration notes, section Power. The static drop limit of 2% per
 rail is this block's share of the chip's drop. The macros draw an estimated
 65.6 mW at full rate (1.6 mW for each of 32 reorder macros and 0.9 mW for
@@ -252,7 +259,7 @@ placed netlist in four-state simulation and checks the place of each flop in
 its chain. On a placement of the RTL before commit 2ba1d39 it found 16 chains
 of 2,121 or 2,122 flops and a ring chain of 56 flops (34,003 scan flops in
 all), and passed. It fails on its bad input, in which two chains are swapped.
-On the placements of r12 to r14 it finds 16 chains of up to 2,139 flops and
+On the placements of r12 to r15 it finds 16 chains of up to 2,139 flops and
 the ring chain of 56 (34,268 scan flops), and passes.
 
 ``scan_en`` reaches every scan flop's enable through a buffer tree that the
@@ -260,7 +267,7 @@ repairs build. Mission mode holds it low by case analysis, under which the
 timer reads the tree's slews at about half their value, so the flow's slew and
 capacitance repair lifts the case for its run, and aims 10% under the limit
 (r13 record). The sign-off finds every pin of the tree within the 320 ps
-limit on r13's and r14's layouts, where it found 25 over on r12's.
+limit on the layouts of r13 to r15, where it found 25 over on r12's.
 
 Clock tree
 ~~~~~~~~~~
@@ -275,8 +282,9 @@ pair gates in the south band. The flow moves each gate and each ungated tap
 0.7 of the way from there toward the branch point, which shortens the tree
 from the branch point more than it lengthens the leaf trees: the latest
 arrival at SS after the tree fell from 535.0 ps to 450.5 ps on estimated
-wires (r12 trials), and the final database reads 433.3 ps with derates at SS
-(r14), against 447.9 ps in r13, 456.9 ps in r12 and 526.3 ps in r11. The
+wires (r12 trials), and the final database reads 411.8 ps with derates at SS
+(r15), against 433.3 ps in r14, 447.9 ps in r13, 456.9 ps in r12 and
+526.3 ps in r11. The
 regional gates and the trunk's buffers are SLVT cells. The port ingress registers with ``port_req_ready``
 and the count of data beats due, the allocator, the configuration unit, the
 reset synchronizer and every copy of the lane priority counter (section
@@ -308,8 +316,8 @@ core of 501.07 x 294.84 um the branch point lies about 35 um further from the
 pin and the farthest tap about 20 um further from the branch point, which adds
 about 17 ps at the trunk rate, for about 342 ps without derate and 359 ps with
 it. The trees built so far miss the limit at SS: 526.3 ps in r11,
-456.9 ps in r12, 447.9 ps in r13 and 433.3 ps in r14, all with derates (see
-the pending list). The leaf trees take most of it, 224 ps below the gate
+456.9 ps in r12, 447.9 ps in r13, 433.3 ps in r14 and 411.8 ps in r15, all
+with derates (see the pending list). The leaf trees take most of it, 224 ps below the gate
 on r13's latest path and 280 ps on that of an r14 trial, in place of the
 table's 100 ps, because the registers of a region
 are not held to its strip and spread over about 150 x 250 um.
@@ -317,11 +325,11 @@ are not held to its strip and spread over about 150 x 250 um.
 Ungated flops must stay below 15% of ``xbar_clk`` flops. The project's target
 check (``scripts/check_targets.py``) found 95.4% of ``xbar_clk`` flops behind a
 regional gate on a placement of the RTL before commit 2ba1d39, which added
-the counter copies in the pair regions; on the placements of r12 to r14 it
+the counter copies in the pair regions; on the placements of r12 to r15 it
 finds 95.2%. The per-region clock report (``scripts/clock_report.tcl``) gives
-insertion, skew and enable slack for each gate at both corners; on r14's final
-database the gates' enable slack is 11.7 to 110.1 ps for setup and 248.0 to
-487.4 ps for hold at SS, and 205.8 to 385.5 ps and 148.5 to 273.5 ps at FF
+insertion, skew and enable slack for each gate at both corners; on r15's final
+database the gates' enable slack is 34.2 to 129.5 ps for setup and 202.4 to
+461.1 ps for hold at SS, and 224.4 to 383.9 ps and 123.0 to 269.4 ps at FF
 (with derates).
 
 Port timing reference
@@ -959,9 +967,11 @@ extracted wires, drop and the sign-off's checks) stand in the run records and
 in the README's table: r11 and r12 are layouts that whole sign-off runs have
 judged in part, since none has ended (the r12 and r13 records), r13 a
 layout that the sign-off has judged for slack, electrical, parasitics,
-routing, lvs, drc, power and ir, as checks alone, and r14 the layout of the
-current flow, which it has judged for the same checks and for grid,
-placement, macros and corners, each alone.
+routing, lvs, drc, power and ir, as checks alone, r14 a layout that it has
+judged for the same checks and for grid, placement, macros and corners, each
+alone, and in a whole run that had not ended when this was written (r16
+record), and r15 the layout of the current
+flow, which it has judged for slack, electrical, parasitics, power and ir.
 
 RTL freeze
 ----------

@@ -159,3 +159,23 @@ placement reports.
      - 0 router violations
      - 85,066
      - `r14 <r14_upper_supply_mesh.rst>`_
+   * - r15
+     - ad7643f
+     - GDS, continuous integration, sign-off of slack, electrical, parasitics, power and ir; trials
+     - +15.1 (SS), +138.6 (FF), extracted; sign-off +5.7 (SS)
+     - 0.00; sign-off 0.00
+     - +50.1 (SS), +20.1 (FF); sign-off met (+10.2)
+     - 229 edges over the capacity given, all with free tracks
+     - 0 router violations
+     - 84,959
+     - `r15 <r15_band_grid_and_hold_buffers.rst>`_
+   * - r16
+     - 763dcef
+     - whole sign-off run of r14's layout
+     - sign-off -16.9 (SS)
+     - sign-off -0.14
+     - sign-off met
+     - as r14
+     - sign-off drc clean in 306 windows
+     - 85,066
+     - `r16 <r16_whole_signoff.rst>`_

@@ -11,10 +11,12 @@ gates.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of r14, which the committed flow builds
+The picture shows the final layout of r15, which the committed flow builds
 (cells and macros, nets hidden). Figures come from the records in
-[runs/](runs/runs.rst): r14 is the flow of commit bc5cfd9 to GDS, repeated
-exactly by the CI run of that commit, and the sign-off of its slack,
+[runs/](runs/runs.rst): r15 is the flow of commit ad7643f to GDS, repeated
+exactly by the CI run of commit f90e34c, and the sign-off of its slack,
+electrical, parasitics, power and ir; r16 is the whole sign-off run of r14's
+layout; r14 is the flow of commit bc5cfd9 to GDS and the sign-off of its slack,
 electrical and parasitics alone, of its power and ir alone, of its
 routing, lvs and drc alone, and of its grid, placement, macros and corners
 alone; r13 is the flow of commit c751375 and the layout
@@ -31,68 +33,64 @@ and the pending list changed.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, uniform random 64-byte reads | at least 2.4 reads per cycle | 2.611 (depth 2), 2.597 (9), 2.580 (14) | r09 sign-off, r04 |
-| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS -27.4 ps with ideal clocks (r13: -46.7 ps) | r14 |
-| Clock period at SS, routed | 833 ps, SIGNOFF PASS | sign-off of r14's layout (slack alone): -16.9 ps at SS in mode func, 34 endpoints, all on input port paths; met at TT, FF and in mode shift; flow: -6.5 ps (SS), +116.8 ps (FF) on extracted wires; r13's layout: -16.0 ps at 109 endpoints | r14 sign-off, r14, r13 sign-off |
-| Hold | no violation at either corner | sign-off of r14's layout: met in both modes at every corner, +11.2 ps at worst; flow: +44.0 ps (SS), +18.6 ps (FF) | r14 sign-off, r14 |
+| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS -9.5 ps with ideal clocks (r14: -27.4 ps) | r15 |
+| Clock period at SS, routed | 833 ps, SIGNOFF PASS | sign-off of r15's layout: met at every corner in both modes, +5.7 ps at SS in mode func; flow: +15.1 ps (SS), +138.6 ps (FF) on extracted wires; r14's layout: -16.9 ps at 34 endpoints | r15 sign-off, r15, r14 sign-off |
+| Hold | no violation at either corner | sign-off of r15's layout: met in both modes at every corner, +10.2 ps at worst (FF); flow: +50.1 ps (SS), +20.1 ps (FF) | r15 sign-off, r15 |
 | Cells | about 85,000 | 149,968 at depth 2 (173,305 at depth 9) | r11, r01 |
 | Channel queue depth | nearest 85,000 cells within 2 to 14 | 2 | r01 |
-| Utilization | 56% | 55.1% placed, 58% final (85,066 um2 with macros) | r14 |
+| Utilization | 56% | 55.2% placed, 58% final (84,959 um2 with macros) | r15 |
 | Outline | about 1.7:1, fixed at RTL freeze | frozen: core 501.07 x 294.84 um (147,736 um2), die 505.39 x 299.16 um (151,192 um2) | r06 |
-| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r14 |
-| SLVT share of cells | at most 32% | 0.1% placed | r14 |
+| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r15 |
+| SLVT share of cells | at most 32% | 0.1% placed | r15 |
 | Latency, port to channel | at most 9 cycles | 8 (`test=latency`) | r05 |
 | Latency, channel to port once the tag is next | at most 8 cycles | 6 by the bench's count, 7 counted from the beat's own arrival | r05 |
-| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of up to 2,139 flops and 56 in the ring chain, shift simulation passes | r14 |
-| Equivalence of the flow's last netlist | proved | EQUIVALENT (final netlist, scan_en held at 0) | r14 (CI run of bc5cfd9) |
+| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of up to 2,139 flops and 56 in the ring chain, shift simulation passes | r15 |
+| Equivalence of the flow's last netlist | proved | EQUIVALENT (final netlist, scan_en held at 0) | r15 (CI run of f90e34c) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r11 sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | r05 |
-| Insertion delay at SS | at most 380 ps | 433.3 ps with derates (312.3 ps at FF); r13: 447.9 ps | r14 |
-| Skew | at most 60 ps with derates, 30 ps target without | 93.9 ps with derates, 56.4 ps without (SS); 76.5 and 49.4 ps (FF); r13: 75.7 and 46.8 ps (SS) | r14 |
-| Global routing | no overflow | 131 gcell edges over the capacity given after repair (a fifth of M6 held back over the macro band), none short of the layers' own tracks | r14 |
-| Detailed routing | no router violation | flow: none, no wiring fault; sign-off of r14's layout: clean (routing and lvs run alone) | r14, r14 sign-off |
-| Slew | within the sign-off's limit (320 ps) at every pin | sign-off of r14's layout: met in both modes at every corner | r14 sign-off |
-| IR drop | at most 2% per rail from the bump array | 7.18% (VDD), 9.70% (VSS) at 238.6 mW, the memories at the specification's power; r13: 9.45% and 14.48% | r14 sign-off |
+| Insertion delay at SS | at most 380 ps | 411.8 ps with derates (298.8 ps at FF); r14: 433.3 ps | r15 |
+| Skew | at most 60 ps with derates, 30 ps target without | 85.3 ps with derates, 49.9 ps without (SS); 69.0 and 43.2 ps (FF); r14: 93.9 and 56.4 ps (SS) | r15 |
+| Global routing | no overflow | 229 gcell edges over the capacity given after repair (a fifth of M6 held back over the macro band), all with free tracks of their layer; r14: 131 | r15 |
+| Detailed routing | no router violation | flow: none, no wiring fault; sign-off of r14's layout: clean | r15, r14 sign-off |
+| Slew | within the sign-off's limit (320 ps) at every pin | sign-off of r15's layout: met in both modes at every corner | r15 sign-off |
+| IR drop | at most 2% per rail from the bump array | 5.22% (VDD), 5.46% (VSS) at 238.5 mW, the memories at the specification's power; r14: 7.18% and 9.70% | r15 sign-off |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: no whole run has ended on one layout; see Status | r13 record |
 
 ## Status
 
-The design is **not signed off**, and no whole `signoff` run has ended on
-one layout. The fourth whole run, on r12's layout, started ten minutes into
-a session and was stopped after 2 h 9 min (r13 record): its port audits, one
-single-threaded session for each mode, search from each of the 6,433 port
-bits in turn, twice, and had covered 3,469 and 3,808 bits of their first
-pass at about 30 bits a minute, and the command's memory scheduler holds
-routing, lvs, power and ir until they end. A whole run on this layout takes
-about seven hours or more on this machine, longer than a session keeps
-before it must land. The requirements put the command's reach at about
-110,000 synthesised cells in one level on ASAP7, and the depth-2 netlist has
-149,968.
+The design is **not signed off**. No whole `signoff` run has ended on
+one layout yet. The whole run of r14's layout (r16 record) started at
+07:05 UTC and had, when this was written, passed lock, size, design, bench,
+coverage, structure, placement, grid, equiv, rtl, mutants, gatesim, drc,
+parasitics, electrical, corners, crossings and power, and reported slack as
+open at the pending list's figure for r14 (-16.9 ps). Its port audits, one
+single-threaded session for each mode, had ended the first of their two
+passes over the 6,433 port bits at 45 to 50 bits a minute, and ran the second
+at 31 to 34; routing, lvs, ir, clocks, sdc, constrained, exceptions, levels,
+goals and record wait for them. The requirements put the command's reach at
+about 110,000 synthesised cells in one level on ASAP7, and the depth-2
+netlist has 149,968.
 
-Together the whole runs of r11's and r12's layouts passed lock, size,
-design, structure, placement, equiv, bench, rtl, coverage, crossings, grid,
-gatesim, power, mutants, corners and macros, and on r12's layout also
-parasitics and drc. Clocks, sdc, constrained, exceptions, levels, goals,
-faults and record have not reported on a routed layout; the early sign-off
-on the placed DEF, which CI runs, passes sdc, constrained and exceptions. The
-checks run alone on r13's and r14's layouts give:
+The current flow (r15) meets setup and hold in the sign-off's slack check
+on its own layout, which the whole run has not judged. The checks run alone
+on r14's and r15's layouts give:
 
-| Check | r13 | r14 (the current flow) |
+| Check | r14 | r15 (the current flow) |
 |---|---|---|
-| slack | setup -16.0 ps at SS in mode func, 109 endpoints, all on input port paths; hold met (+13.8 ps) | setup -16.9 ps at SS in mode func, 34 endpoints, all on input port paths; hold met (+11.2 ps) |
+| slack | setup -16.9 ps at SS in mode func, 34 endpoints, all on input port paths; hold met (+11.2 ps) | met at every corner in both modes: setup +5.7 ps at SS in mode func, hold +10.2 ps at FF |
 | electrical | met at every corner in both modes | met at every corner in both modes |
 | parasitics | every net complete | every net complete |
-| routing | clean: no marker, short or open | clean |
-| lvs | no short or open | no short or open |
-| drc | no rule broken in the 306 windows that the deck ran on | no rule broken in the 306 windows that the deck ran on |
-| grid, placement, macros, corners | not run alone (passed in the whole run of r12's layout) | passed |
-| power | passed, 237.7 mW | passed, 238.6 mW |
-| ir | 9.45% VDD, 14.48% VSS against 2% | 7.18% VDD, 9.70% VSS against 2% |
+| routing | clean: no marker, short or open | not run |
+| lvs | no short or open | not run |
+| drc | no rule broken in the 306 windows that the deck ran on | not run |
+| grid, placement, macros, corners | passed | not run |
+| power | passed, 238.6 mW | passed, 238.5 mW |
+| ir | 7.18% VDD, 9.70% VSS against 2% | 5.22% VDD, 5.46% VSS against 2% |
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure;
-rows of checks that have not judged r14's layout keep the figures of the
-layout that they judged and say so. CI runs the flow to GDS, the function
-checks and the early checks of the sign-off command, and the project's own
-checks, which give SIGNOFF PARTIAL, never PASS.
+Every miss stands in [signoff/pending](signoff/pending) with its figure, at
+r15's figures. CI runs the flow to GDS, the function checks and the early
+checks of the sign-off command, and the project's own checks, which give
+SIGNOFF PARTIAL, never PASS.
 
 RTL freeze is declared at commit b6a4787 (specification, section RTL freeze),
 with the outline above. A later RTL change needs a reason from a report, a
@@ -103,62 +101,53 @@ at its planned size, the self-checking bench (eleven runs), its mutant and
 coverage checks (in CI), the constraints of both modes, the flow from
 synthesis to GDS as make stages with checkpoints (scan swap and stitching,
 placement, the planned trunk with twelve regional gates and leaf trees, global
-and detailed routing, ECO stage with repair rounds, fill, extraction, merged
-GDS), a detailed route without violations and a final wiring without faults
-(r14), equivalence of the final netlist, the scan enable's slews (r13 and
-r14), the placed slack target (r14), the bump array of the supply, and the project's checks of the floorplan, scan
-chains, gating share, Vt mix, utilization, four-state reset, per-region clock
-tree and routed layout, each seen to fail on its bad input in tests/cases.
+and detailed routing, ECO stage with repair rounds and the removal of surplus
+hold buffers, fill, extraction, merged GDS), a detailed route without
+violations and a final wiring without faults (r15), setup and hold in the
+sign-off of r15's layout, equivalence of the final netlist, the scan enable's
+slews (r13 to r15), the placed slack target (r15), the bump array of the
+supply, the hand-off views (`make handoff`, on r14's database), and the
+project's checks of the floorplan, scan chains, gating share, Vt mix,
+utilization, four-state reset, per-region clock tree and routed layout, each
+seen to fail on its bad input in tests/cases.
 
 Open:
-- No whole sign-off run can end within a session on this layout (see
-  Status); the port audits and the memory scheduler set the time. On r14's
-  layout the sign-off has run slack, electrical, parasitics, routing, lvs,
-  drc, power, ir, grid, placement, macros and corners, as checks alone.
-- Setup misses by 16.9 ps at SS in the sign-off of r14's layout (6.5 ps on
-  the flow's extracted wires), at 34 endpoints, all on input port paths:
-  `port_req_valid` and `port_req_data` into the port ingress registers, and
-  `port_rsp_ready` into port 2's freed-tag registers. The capture register
-  of the worst path is clocked 55 ps before the register that the port
-  budgets refer to once the late and early derates are applied, and the path
-  takes 275 ps from `port_req_valid[5]`. A later clock at the ingress
-  registers would cost their own paths to `port_req_ready`, which have 0.6 to
-  59 ps to spare on r14's extracted wires (the flow's reading). Fences that held the ingress registers
-  under their pins cost global routing its overflow or 110 ps of slack (r13
-  trials).
-- Global routing leaves 131 edges over the capacity that it is given, since
-  the flow holds back a fifth of M6 over the macro band; the router reports
-  none short of the layers' own tracks, and the detailed router closes. The
-  count moves with small changes to the placement: 75 in r13, 112 and 283 in
-  r14's trials.
-- The clock tree misses the 380 ps insertion limit at SS (433.3 ps with
-  derates; 312.3 ps at FF meets it) and the 60 ps skew limit (93.9 ps at SS,
-  76.5 ps at FF, with derates), and the 30 ps target without derates
-  (56.4 ps). The leaf trees below the regional gates take 220 to 280 ps,
+- No whole sign-off run has ended on one layout. The run of r14's layout
+  (r16 record) was in its port audits' second pass when this was written;
+  r15's layout has had slack, electrical, parasitics, power and ir alone.
+- Global routing leaves 229 edges over the capacity that it is given (r15),
+  since the flow holds back a fifth of M6 over the macro band; the router
+  reports all of them with free tracks of their layer, and the detailed
+  router closes from them. The count moves with small changes to the
+  placement: 75 in r13, 131 in r14, 175 and 229 in r15's trials.
+- The clock tree misses the 380 ps insertion limit at SS (411.8 ps with
+  derates; 298.8 ps at FF meets it) and the 60 ps skew limit (85.3 ps at SS,
+  69.0 ps at FF, with derates), and the 30 ps target without derates
+  (49.9 ps). The leaf trees below the regional gates take 220 to 280 ps,
   since a region's registers spread over about 150 x 250 um. Wider wires on
   the tree's upper levels were tried (r14 trial n), but the global routes'
   estimate reads them as slower, so the repairs would work against them.
-- The static drop on r14's layout is 7.18% on VDD and 9.70% on VSS at
-  238.6 mW (power and ir alone) against 2%, at the memories' power from the
-  specification (the sign-off reads the memories' Liberty views without
-  their placeholder power groups, `make views`); the mean drop is 12.8 and
-  11.8 mV. The wider M8 and M9 straps and the denser M7 straps of r14 halved
-  the mean drop (r14 record, with the share of each layer). M5 now takes the
-  largest share, VDD's outermost M6 straps stand 16 and 19 um inside the
-  core's edges, and the worst points lie among the regional gates and clock
-  buffers in the rows between the request buffer and reorder memories near
-  the centre, where the core grid's M5 straps stop at the memories and the
-  memories' own straps do not reach. M5 and M6 carry
-  signals, and denser straps there cost the routing (r12 record); one more
-  VDD strap near each edge moved the placement so that global routing failed
-  (r14 trial c).
+- The static drop on r15's layout is 5.22% on VDD and 5.46% on VSS at
+  238.5 mW against 2%, at the memories' power from the specification (the
+  sign-off reads the memories' Liberty views without their placeholder power
+  groups, `make views`); the mean drop is 8.8 and 9.3 mV. Three grids have
+  been measured: r13's (9.45% and 14.48%), r14's wider upper mesh (7.18% and
+  9.70%) and r15's denser M6 outside the reorder columns; wider M5 straps
+  cost placement and routing too much (r15 trial e2). M8 and M9, at their
+  widest straps, give 3.3 and 4.4 mV of the mean drop, and the worst rows lie
+  in the middle band below the columns, where the request buffers block M1
+  to M4, and along the south edge (r15 record).
+- Setup in the sign-off has 5.7 ps to spare at SS, on `port_req_valid[5]`
+  into port 5's ready register, which the placer leaves far below its pin;
+  the margin moved from -16.9 ps to +5.7 ps between r14's and r15's
+  placements, so a later placement can lose it again.
 - The cell count is 1.76 times the specification's estimate of 85,000 at the
   smallest accepted depth (signoff/pending, key `cells`). The registers set
   the count, and nothing was cut to reach it. The locked limits state
   `cells = 170000`, which differs from the specification's 85,000.
-- Regional gate enable slacks on r14's final database (clock report): at SS
-  setup 11.7 to 110.1 ps and hold 248.0 to 487.4 ps; at FF setup 205.8 to
-  385.5 ps and hold 148.5 to 273.5 ps.
+- Regional gate enable slacks on r15's final database (clock report): at SS
+  setup 34.2 to 129.5 ps and hold 202.4 to 461.1 ps; at FF setup 224.4 to
+  383.9 ps and hold 123.0 to 269.4 ps.
 - The Murphi models (`make model`) pass under the current rules and fail, as
   expected, under the former write rule, pair enable and change rule; they
   are cut down to two ports, as doc/models.rst states.
@@ -183,7 +172,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow to GDS, the early sign-off on the placed DEF, the floorplan, target, scan, bump array, layout and clock checks against signoff/pending, equivalence of the final netlist with the RTL, and the four-state runs (2,228 s at 8 threads in the CI run of r14) |
+| `make ci` | The test command: the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow to GDS, the early sign-off on the placed DEF, the floorplan, target, scan, bump array, layout and clock checks against signoff/pending, equivalence of the final netlist with the RTL, and the four-state runs (2,385 s at 8 threads in the CI run of commit f90e34c) |
 | `make bench` | The bench's runs in Verilator, outside the sign-off command |
 | `make depth` | The workload at channel queue depths 2, 9 and 14 |
 | `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | Flow stages, each leaving a checkpoint under `build/`; `make final` also streams the GDS |
