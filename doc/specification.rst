@@ -969,8 +969,7 @@ judged in part, since none has ended (the r12 and r13 records), r13 a
 layout that the sign-off has judged for slack, electrical, parasitics,
 routing, lvs, drc, power and ir, as checks alone, r14 a layout that it has
 judged for the same checks and for grid, placement, macros and corners, each
-alone, and in a whole run that had not ended when this was written (r16
-record), and r15 the layout of the current
+alone, and in the first whole run to end (r16 record), and r15 the layout of the current
 flow, which it has judged for slack, electrical, parasitics, power and ir.
 
 RTL freeze

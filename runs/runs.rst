@@ -171,7 +171,7 @@ placement reports.
      - `r15 <r15_band_grid_and_hold_buffers.rst>`_
    * - r16
      - 763dcef
-     - whole sign-off run of r14's layout
+     - whole sign-off run of r14's layout, ended: SIGNOFF FAIL on a stale pending row, slack and ir open
      - sign-off -16.9 (SS)
      - sign-off -0.14
      - sign-off met

@@ -54,26 +54,25 @@ and the pending list changed.
 | Detailed routing | no router violation | flow: none, no wiring fault; sign-off of r14's layout: clean | r15, r14 sign-off |
 | Slew | within the sign-off's limit (320 ps) at every pin | sign-off of r15's layout: met in both modes at every corner | r15 sign-off |
 | IR drop | at most 2% per rail from the bump array | 5.22% (VDD), 5.46% (VSS) at 238.5 mW, the memories at the specification's power; r14: 7.18% and 9.70% | r15 sign-off |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: no whole run has ended on one layout; see Status | r13 record |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: the whole run of r14's layout gave SIGNOFF FAIL on a stale pending row, with slack and ir open; see Status | r16 |
 
 ## Status
 
-The design is **not signed off**. No whole `signoff` run has ended on
-one layout yet. The whole run of r14's layout (r16 record) started at
-07:05 UTC and had, when this was written, passed lock, size, design, bench,
-coverage, structure, placement, grid, equiv, rtl, mutants, gatesim, drc,
-parasitics, electrical, corners, crossings and power, and reported slack as
-open at the pending list's figure for r14 (-16.9 ps). Its port audits, one
-single-threaded session for each mode, had ended the first of their two
-passes over the 6,433 port bits at 45 to 50 bits a minute, and ran the second
-at 31 to 34; routing, lvs, ir, clocks, sdc, constrained, exceptions, levels,
-goals and record wait for them. The requirements put the command's reach at
-about 110,000 synthesised cells in one level on ASAP7, and the depth-2
-netlist has 149,968.
+The design is **not signed off**. The first whole `signoff` run to end
+judged r14's layout in 4 h 35 min (r16 record) and gave SIGNOFF FAIL: 25
+checks passed, among them routing, lvs, drc, clocks' items, sdc,
+constrained, exceptions, crossings and goals; slack (-16.9 ps at SS) and ir
+(7.18% and 9.70%) were open under their pending rows; and clocks failed on
+its pending row alone, which stood for a check that no run had judged and
+covered nothing, since all 16 of the check's items passed. That row is now
+out of the list, so every miss of that run stands in it. Its port audits,
+one single-threaded session for each mode, set the run's length. The
+requirements put the command's reach at about 110,000 synthesised cells in
+one level on ASAP7, and the depth-2 netlist has 149,968.
 
 The current flow (r15) meets setup and hold in the sign-off's slack check
-on its own layout, which the whole run has not judged. The checks run alone
-on r14's and r15's layouts give:
+on its own layout, which no whole run has judged. The sign-off's checks on
+r14's layout (the whole run) and r15's (checks alone) give:
 
 | Check | r14 | r15 (the current flow) |
 |---|---|---|
@@ -84,6 +83,7 @@ on r14's and r15's layouts give:
 | lvs | no short or open | not run |
 | drc | no rule broken in the 306 windows that the deck ran on | not run |
 | grid, placement, macros, corners | passed | not run |
+| clocks, sdc, constrained, exceptions | passed (the clocks row failed as stale) | not run |
 | power | passed, 238.6 mW | passed, 238.5 mW |
 | ir | 7.18% VDD, 9.70% VSS against 2% | 5.22% VDD, 5.46% VSS against 2% |
 
@@ -112,9 +112,9 @@ utilization, four-state reset, per-region clock tree and routed layout, each
 seen to fail on its bad input in tests/cases.
 
 Open:
-- No whole sign-off run has ended on one layout. The run of r14's layout
-  (r16 record) was in its port audits' second pass when this was written;
-  r15's layout has had slack, electrical, parasitics, power and ir alone.
+- No whole sign-off run has judged r15's layout, which has had slack,
+  electrical, parasitics, power and ir alone. The whole run of r14's layout
+  took 4 h 35 min beside other work (r16 record).
 - Global routing leaves 229 edges over the capacity that it is given (r15),
   since the flow holds back a fifth of M6 over the macro band; the router
   reports all of them with free tracks of their layer, and the detailed
@@ -180,7 +180,7 @@ Open:
 | `make clock-report`, `make check-layout` | The per-region clock report at both corners and the routed layout's check |
 | `make handoff` | The views that chip integration takes (abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and the GDS), written into `build/handoff` from the final layout outside CI, as the Wolin-MXB integration notes describe under Hand-off views |
 | `make model` | The Murphi models (outside CI, needs the `rumur` package) |
-| `make signoff` | The whole sign-off run on the final layout (seven hours or more on this layout, and most of the machine's memory; the port audits of the two modes set the time, see Status) |
+| `make signoff` | The whole sign-off run on the final layout (4 h 35 min on r14's layout at `-j 8`, and most of the machine's memory; the port audits of the two modes set the time, see Status) |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the four tools listed in [tools/README.rst](tools/README.rst): synthesis, place
