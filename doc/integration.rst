@@ -138,15 +138,19 @@ reset. The two resets therefore need no particular order of release.
 Power
 -----
 
-The block has one supply, ``VDD``, and ground, ``VSS``. Its grid uses M1 and
-M2 rails, M5 and M6 straps and M7 to M9 straps on top. The chip feeds each rail
-at bump points on a 50 um array over the block, which is the source model of
-the block's IR analysis. The block is held to a static drop of 2% per rail
-from those points. Drop in the chip's grid above them adds to it and is
-counted at chip level. The 48 macros draw an estimated 65.6 mW at full rate.
-On the bench's sustained workload the block draws 238.5 mW at TT, with the
-macros at that estimate (sign-off of r15's layout), and its own static drop is
-5.2% on VDD and 5.5% on VSS, over the 2% that it is held to.
+The block has one supply, ``VDD``, and ground, ``VSS``. Its grid uses M1 and M2
+rails, M5 and M6 straps and M7 to M9 straps on top. The chip feeds each rail at
+bumps on a 50 um array over the block, the VDD array from (25, 25) um and the
+VSS array 25 um further in both directions. Each bump lands on a 16 um square
+pad, centred on the nearest M9 strap of its rail, which joins the M9 straps of
+that rail under it (three, or two along the east edge). This is the source
+model of the block's IR analysis, with points 4 um apart along each of those
+straps inside the pad. The block is held to a static drop of 2% per rail from
+the pads. Drop in the chip's grid above them adds to it and is counted at chip
+level. The 48 macros draw an estimated 65.6 mW at full rate. On the bench's
+sustained workload the block draws 238.5 mW at TT, with the macros at that
+estimate, and its own static drop is 4.8% on VDD and 5.0% on VSS (sign-off of
+r15's layout in the r17 record), over the 2% that it is held to.
 
 Scan
 ----

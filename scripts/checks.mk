@@ -59,17 +59,20 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CHECKS_DIR)/clock/$(CLOCK_STAGE)_
 
 # bump points of the sign-off configuration
 # The committed file must be what the generator makes from this floorplan's grid, and the generator must
-# refuse a floorplan without top straps.
+# refuse a floorplan without top straps and a pad narrower than a strap.
+BUMP_ARGS := --layer M9 --pitch 50 --pad 16 --step 4
 .PHONY: power-sources check-power-sources
 power-sources: $(FLOW_DIR)/3_place.def
-	$(PYTHON) scripts/power_sources.py --def $< --layer M9 --pitch 50 -o signoff/power_sources.toml
+	$(PYTHON) scripts/power_sources.py --def $< $(BUMP_ARGS) -o signoff/power_sources.toml
 
 check-power-sources: $(FLOW_DIR)/3_place.def
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/power_sources.py --def $< --layer M9 --pitch 50 -o $(CHECKS_DIR)/power_sources.toml
+	$(PYTHON) scripts/power_sources.py --def $< $(BUMP_ARGS) -o $(CHECKS_DIR)/power_sources.toml
 	cmp $(CHECKS_DIR)/power_sources.toml signoff/power_sources.toml
-	! $(PYTHON) scripts/power_sources.py --def tests/cases/floorplan_bad.def --layer M9 --pitch 50 \
+	! $(PYTHON) scripts/power_sources.py --def tests/cases/floorplan_bad.def $(BUMP_ARGS) \
 	  -o $(CHECKS_DIR)/power_sources_bad.toml
+	! $(PYTHON) scripts/power_sources.py --def $< --layer M9 --pitch 50 --pad 1 --step 4 \
+	  -o $(CHECKS_DIR)/power_sources_narrow.toml
 
 # routed layout: overflow, router violations, antennas, wiring and slack at both corners, each clean or pending
 .PHONY: check-layout
