@@ -227,8 +227,10 @@ their straps are kept sparse, and M6 is the only horizontal signal layer over
 the columns. Above and below them M6's straps stand twice as close, so that
 no row lies more than 5.4 um from a strap of either rail; the drop fell from
 7.18% to 5.22% on VDD and from 9.70% to 5.46% on VSS with them (r15 record).
-M8 and M9 carry none. The sources are a 50 um array of bump points on each rail, as given in the
-Wolin-MXB integration notes, section Power. The static drop limit of 2% per
+M8 and M9 carry none. The sources are a 50 um array of bumps on each rail,
+each a 16 um pad over the M9 straps of its rail, as given in the Wolin-MXB
+integration notes, section Power; fed at the pads, r15's layout drops 4.82%
+on VDD and 4.96% on VSS (r17 record). The static drop limit of 2% per
 rail is this block's share of the chip's drop. The macros draw an estimated
 65.6 mW at full rate (1.6 mW for each of 32 reorder macros and 0.9 mW for
 each of 16 request buffer macros).

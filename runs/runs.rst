@@ -179,3 +179,13 @@ placement reports.
      - sign-off drc clean in 306 windows
      - 85,066
      - `r16 <r16_whole_signoff.rst>`_
+   * - r17
+     - 810b17a
+     - sign-off of power and ir on r15's layout with bumps as 16 um pads; trials of a denser M5 grid (stopped at global routing) and of the clock tree (two to GDS)
+     - as r15; trials c1 +6.1, c6 -2.0 (SS, extracted)
+     - as r15
+     - as r15
+     - as r15; trials 320 to 603 edges (M5 grid), 89 and 131 (clock tree)
+     - as r15
+     - 84,959
+     - `r17 <r17_bump_pads_and_grid_trials.rst>`_

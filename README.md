@@ -13,7 +13,9 @@ gates.
 
 The picture shows the final layout of r15, which the committed flow builds
 (cells and macros, nets hidden). Figures come from the records in
-[runs/](runs/runs.rst): r15 is the flow of commit ad7643f to GDS, repeated
+[runs/](runs/runs.rst): r17 is the sign-off of power and ir on r15's layout
+with the bumps' pads as sources, and trials of the supply grid and the clock
+tree that were not taken; r15 is the flow of commit ad7643f to GDS, repeated
 exactly by the CI run of commit f90e34c, and the sign-off of its slack,
 electrical, parasitics, power and ir; r16 is the whole sign-off run of r14's
 layout; r14 is the flow of commit bc5cfd9 to GDS and the sign-off of its slack,
@@ -53,7 +55,7 @@ and the pending list changed.
 | Global routing | no overflow | 229 gcell edges over the capacity given after repair (a fifth of M6 held back over the macro band), all with free tracks of their layer; r14: 131 | r15 |
 | Detailed routing | no router violation | flow: none, no wiring fault; sign-off of r14's layout: clean | r15, r14 sign-off |
 | Slew | within the sign-off's limit (320 ps) at every pin | sign-off of r15's layout: met in both modes at every corner | r15 sign-off |
-| IR drop | at most 2% per rail from the bump array | 5.22% (VDD), 5.46% (VSS) at 238.5 mW, the memories at the specification's power; r14: 7.18% and 9.70% | r15 sign-off |
+| IR drop | at most 2% per rail from the bump array | 4.82% (VDD), 4.96% (VSS) at 238.5 mW, fed at the bumps' 16 um pads, the memories at the specification's power; 5.22% and 5.46% fed at one point a bump; r14: 7.18% and 9.70% | r17 sign-off, r15 sign-off |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: the whole run of r14's layout gave SIGNOFF FAIL on a stale pending row, with slack and ir open; see Status | r16 |
 
 ## Status
@@ -85,10 +87,10 @@ r14's layout (the whole run) and r15's (checks alone) give:
 | grid, placement, macros, corners | passed | not run |
 | clocks, sdc, constrained, exceptions | passed (the clocks row failed as stale) | not run |
 | power | passed, 238.6 mW | passed, 238.5 mW |
-| ir | 7.18% VDD, 9.70% VSS against 2% | 5.22% VDD, 5.46% VSS against 2% |
+| ir | 7.18% VDD, 9.70% VSS against 2% | 5.22% VDD, 5.46% VSS against 2%; 4.82% and 4.96% with the bumps' pads as sources (r17) |
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure, at
-r15's figures. CI runs the flow to GDS, the function checks and the early
+r15's figures and, for ir, r17's. CI runs the flow to GDS, the function checks and the early
 checks of the sign-off command, and the project's own checks, which give
 SIGNOFF PARTIAL, never PASS.
 
@@ -126,17 +128,23 @@ Open:
   (49.9 ps). The leaf trees below the regional gates take 220 to 280 ps,
   since a region's registers spread over about 150 x 250 um. Wider wires on
   the tree's upper levels were tried (r14 trial n), but the global routes'
-  estimate reads them as slower, so the repairs would work against them.
-- The static drop on r15's layout is 5.22% on VDD and 5.46% on VSS at
-  238.5 mW against 2%, at the memories' power from the specification (the
-  sign-off reads the memories' Liberty views without their placeholder power
-  groups, `make views`); the mean drop is 8.8 and 9.3 mV. Three grids have
-  been measured: r13's (9.45% and 14.48%), r14's wider upper mesh (7.18% and
-  9.70%) and r15's denser M6 outside the reorder columns; wider M5 straps
-  cost placement and routing too much (r15 trial e2). M8 and M9, at their
-  widest straps, give 3.3 and 4.4 mV of the mean drop, and the worst rows lie
-  in the middle band below the columns, where the request buffers block M1
-  to M4, and along the south edge (r15 record).
+  estimate reads them as slower, so the repairs would work against them. A
+  trunk repeater and sharper slew aims (r17 trials c1 to c6) improved the
+  estimate after the tree by up to 11 ps, but the routed trees came out 26
+  to 41 ps later than r15's, since the tree builder picked other levels.
+- The static drop on r15's layout is 4.82% on VDD and 4.96% on VSS at
+  238.5 mW against 2%, fed at the bumps' 16 um pads (r17), at the memories'
+  power from the specification (the sign-off reads the memories' Liberty
+  views without their placeholder power groups, `make views`). Both worst
+  points lie at row ends in the channels between two request buffer
+  memories, up to 10.8 um from the nearest M5 strap of their rail, so the
+  current runs along the 0.018 um rails. M5 straps every 2.7, 3.6 or 5.4 um
+  would shorten those rails, but their via stacks take M3 and M4 tracks, and
+  global routing then stopped at 320 to 603 edges over capacity with WNS
+  -116 to -264 ps (r17 trials t1 to t3). Wider M5 straps cost placement and
+  routing too much as well (r15 trial e2). Three grids have been measured:
+  r13's (9.45% and 14.48%), r14's wider upper mesh (7.18% and 9.70%) and
+  r15's denser M6 outside the reorder columns.
 - Setup in the sign-off has 5.7 ps to spare at SS, on `port_req_valid[5]`
   into port 5's ready register, which the placer leaves far below its pin;
   the margin moved from -16.9 ps to +5.7 ps between r14's and r15's
