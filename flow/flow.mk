@@ -22,6 +22,15 @@ NORTH_BAND = 14
 MIDDLE_BAND = 32
 SOUTH_BAND = 34
 CORE_MARGIN = 2.16
+# supply grid
+# SUPPLY_PATCHES = 1 adds M5 straps at row ends beside the memories (flow/pdn_ends.tcl), VDD straps on M6
+# along the core's lower and upper edges and twice the M5 straps over the request buffer memories. In the
+# sign-off it took the static drop from 4.82% to 2.18% on VDD and from 4.96% to 2.83% on VSS, but setup at SS
+# from +5.7 to -10.4 ps and the latest clock arrival from 392.2 to 437.2 ps (r18 trial t4), so it is off.
+# END_REACH is the distance from a row end to an M2 to M5 via stack of its rail beyond which the row end gets
+# a strap, um.
+SUPPLY_PATCHES = 0
+END_REACH = 1.35
 
 # placement
 # The target density is the utilization, so that the placer spreads the cells over all logic channels; at
@@ -130,7 +139,7 @@ ECO_TIME_LIMIT = 3600
 FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
-export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT BANK_GAP NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN
+export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT BANK_GAP NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN SUPPLY_PATCHES END_REACH
 export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT MACRO_BAND_LAYERS MACRO_BAND_ADJUSTMENT MACRO_BAND_IN_PLACEMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS PORT_REGISTER_BAND SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
 export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TAP_PULL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS CLOCK_MAX_SKEW
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
@@ -171,7 +180,7 @@ define corner_reports
 	done
 endef
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/libraries.tcl flow/rc.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/flow.mk
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/libraries.tcl flow/rc.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_ends.tcl flow/flow.mk
 	$(call run_stage,floorplan)
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl

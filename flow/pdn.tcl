@@ -45,6 +45,13 @@ set north_offset [expr {$column_offset + ($column_sets - 1) * $column_pitch + $c
 add_pdn_stripe -grid core -layer M6 -width 0.16 -pitch $band_pitch -offset 2.7 -number_of_straps $south_sets -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $column_pitch -offset $column_offset -number_of_straps $column_sets -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.16 -pitch $band_pitch -offset $north_offset -snap_to_grid
+# With SUPPLY_PATCHES = 1 one more VDD strap runs along each of the core's lower and upper edges, since the
+# bands' outer VDD straps stand 8 um inside them.
+if {$::env(SUPPLY_PATCHES)} {
+  add_pdn_stripe -grid core -layer M6 -width 0.16 -pitch $band_pitch -offset 0.3 -number_of_straps 1 -nets VDD -snap_to_grid
+  add_pdn_stripe -grid core -layer M6 -width 0.16 -pitch $band_pitch -offset [expr {$core_top - $core_bottom - 0.46}] \
+    -number_of_straps 1 -nets VDD -snap_to_grid
+}
 puts [format "pdn: M6 columns %.2f to %.2f um, %d sets from %.2f, %d band sets below, band sets above from %.2f" \
   $columns_bottom $columns_top $column_sets $column_offset $south_sets $north_offset]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 8.1
@@ -61,13 +68,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories
 # The macros have their supply rails on M4 across their full width, so M5 straps over each macro pick them up
-# and reach the core grid's M6.
-define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo 0
+# and reach the core grid's M6. A request buffer memory is 8.4 um wide, so with SUPPLY_PATCHES = 1 its straps
+# stand twice as close.
+set memory_cells {fakeram7_64x256 fakeregfile_64x64}
+if {$::env(SUPPLY_PATCHES)} {
+  set memory_cells {fakeram7_64x256}
+}
+define_pdn_grid -name memories -macro -cells $memory_cells -halo 0
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -pitch 5.4 -offset 1.35 -snap_to_grid
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+if {$::env(SUPPLY_PATCHES)} {
+  define_pdn_grid -name request_buffers -macro -cells {fakeregfile_64x64} -halo 0
+  add_pdn_stripe -grid request_buffers -layer M5 -width 0.12 -pitch 2.7 -offset 0.675 -snap_to_grid
+  add_pdn_connect -grid request_buffers -layers {M4 M5}
+  add_pdn_connect -grid request_buffers -layers {M5 M6}
+}
 
 pdngen
+if {$::env(SUPPLY_PATCHES)} {
+  source flow/pdn_ends.tcl
+}
 
 # M8 and M9 have no resistance in the platform's values, which drop analysis refuses
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
