@@ -189,3 +189,13 @@ placement reports.
      - as r15
      - 84,959
      - `r17 <r17_bump_pads_and_grid_trials.rst>`_
+   * - r18
+     - 4066f12
+     - trial t4 with SUPPLY_PATCHES = 1 to GDS; sign-off of slack, power and ir on its layout
+     - -4.3 (SS), +98.9 (FF), extracted; sign-off -10.4 (SS)
+     - -0.004; sign-off -0.07
+     - +50.2 (SS), +19.9 (FF); sign-off met (+11.0)
+     - 90 edges over the capacity given
+     - 0 router violations
+     - 85,501
+     - `r18 <r18_row_end_straps.rst>`_

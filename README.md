@@ -13,7 +13,9 @@ gates.
 
 The picture shows the final layout of r15, which the committed flow builds
 (cells and macros, nets hidden). Figures come from the records in
-[runs/](runs/runs.rst): r17 is the sign-off of power and ir on r15's layout
+[runs/](runs/runs.rst): r18 is a trial of the supply grid with straps at
+row ends (`SUPPLY_PATCHES = 1`, off) to GDS and the sign-off of its slack,
+power and ir; r17 is the sign-off of power and ir on r15's layout
 with the bumps' pads as sources, and trials of the supply grid and the clock
 tree that were not taken; r15 is the flow of commit ad7643f to GDS, repeated
 exactly by the CI run of commit f90e34c, and the sign-off of its slack,
@@ -55,7 +57,7 @@ and the pending list changed.
 | Global routing | no overflow | 229 gcell edges over the capacity given after repair (a fifth of M6 held back over the macro band), all with free tracks of their layer; r14: 131 | r15 |
 | Detailed routing | no router violation | flow: none, no wiring fault; sign-off of r14's layout: clean | r15, r14 sign-off |
 | Slew | within the sign-off's limit (320 ps) at every pin | sign-off of r15's layout: met in both modes at every corner | r15 sign-off |
-| IR drop | at most 2% per rail from the bump array | 4.82% (VDD), 4.96% (VSS) at 238.5 mW, fed at the bumps' 16 um pads, the memories at the specification's power; 5.22% and 5.46% fed at one point a bump; r14: 7.18% and 9.70% | r17 sign-off, r15 sign-off |
+| IR drop | at most 2% per rail from the bump array | 4.82% (VDD), 4.96% (VSS) at 238.5 mW, fed at the bumps' 16 um pads, the memories at the specification's power; 5.22% and 5.46% fed at one point a bump; r14: 7.18% and 9.70%; trial with straps at row ends: 2.18% and 2.83%, setup -10.4 ps | r17 sign-off, r15 sign-off, r18 sign-off |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: the whole run of r14's layout gave SIGNOFF FAIL on a stale pending row, with slack and ir open; see Status | r16 |
 
 ## Status
@@ -142,7 +144,12 @@ Open:
   would shorten those rails, but their via stacks take M3 and M4 tracks, and
   global routing then stopped at 320 to 603 edges over capacity with WNS
   -116 to -264 ps (r17 trials t1 to t3). Wider M5 straps cost placement and
-  routing too much as well (r15 trial e2). Three grids have been measured:
+  routing too much as well (r15 trial e2). Short M5 straps at those row ends
+  alone, with VDD straps along the core's lower and upper edges and denser
+  straps over the request buffers (`SUPPLY_PATCHES = 1`), cost under 1% of
+  the tracks and brought the drop to 2.18% on VDD and 2.83% on VSS, but the
+  placement and clock tree came out worse and setup failed by 10.4 ps in the
+  sign-off (r18 trial t4), so the flow leaves them off. Three grids have been measured:
   r13's (9.45% and 14.48%), r14's wider upper mesh (7.18% and 9.70%) and
   r15's denser M6 outside the reorder columns.
 - Setup in the sign-off has 5.7 ps to spare at SS, on `port_req_valid[5]`
