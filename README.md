@@ -31,8 +31,10 @@ of commit 6f41219 and the layout of the earlier whole runs; r10 the flow of
 commit fa5d012; r09 the flow of commit 4d7f6b8; r06 the first full pass;
 r07 the placement and clock trials; r05 the CI run of commit c0b0a17; r04
 the depth script on 551c2d1; r01 the first synthesis on 45eadd8. Figures of
-a later commit than their run's are unchanged by it, since only documents
-and the pending list changed.
+a later commit than their run's are unchanged by it, since later commits
+changed only documents, the pending list, the bump model (whose effect r17
+measures) and an option that is off and leaves r15's floorplan database
+unchanged (commit 4066f12).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -187,7 +189,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow to GDS, the early sign-off on the placed DEF, the floorplan, target, scan, bump array, layout and clock checks against signoff/pending, equivalence of the final netlist with the RTL, and the four-state runs (2,385 s at 8 threads in the CI run of commit f90e34c) |
+| `make ci` | The test command: the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow to GDS, the early sign-off on the placed DEF, the floorplan, target, scan, bump array, layout and clock checks against signoff/pending, equivalence of the final netlist with the RTL, and the four-state runs (2,200 s at 8 threads in the CI run of commit eeabf71, which repeated r15's figures and found the final netlist EQUIVALENT) |
 | `make bench` | The bench's runs in Verilator, outside the sign-off command |
 | `make depth` | The workload at channel queue depths 2, 9 and 14 |
 | `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | Flow stages, each leaving a checkpoint under `build/`; `make final` also streams the GDS |
