@@ -175,6 +175,17 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $::
   -max_slew $::env(CLOCK_SINK_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) -no_gate_clones
 clock_tree_synthesis -clk_nets clock_branch -buf_list $::env(CLOCK_BUFFERS) \
   -max_slew $::env(CLOCK_BRANCH_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) -no_gate_clones
+
+# ungated port taps
+# The input ports' registers (ready flags and tag counts) hang on the ungated port taps, which the tree
+# from the branch point leaves earlier than the mean arrival that the ports' budgets count from. With
+# FREE_TAP_DELAY set, each of those taps drives its tree through one more buffer of that cell.
+if {$::env(FREE_TAP_DELAY) ne ""} {
+  for {set port 0} {$port < 8} {incr port} {
+    insert_buffer -net clock_free_port$port -buffer_cell $::env(FREE_TAP_DELAY) -buffer_name clock_free_delay$port \
+      -net_name clock_free_delayed$port
+  }
+}
 set_dont_use $::env(CLOCK_BUFFERS)
 file mkdir $::env(FLOW_DIR)/reports
 report_cts -out_file $::env(FLOW_DIR)/reports/4_cts_tree.txt

@@ -25,11 +25,10 @@ CORE_MARGIN = 2.16
 # supply grid
 # SUPPLY_PATCHES = 1 adds M5 straps at row ends beside the memories (flow/pdn_ends.tcl), VDD straps on M6
 # along the core's lower and upper edges and twice the M5 straps over the request buffer memories. In the
-# sign-off it took the static drop from 4.82% to 2.18% on VDD and from 4.96% to 2.83% on VSS, but setup at SS
-# from +5.7 to -10.4 ps and the latest clock arrival from 392.2 to 437.2 ps (r18 trial t4), so it is off.
-# END_REACH is the distance from a row end to an M2 to M5 via stack of its rail beyond which the row end gets
-# a strap, um.
-SUPPLY_PATCHES = 0
+# sign-off it took the static drop from 4.82% to 2.18% on VDD and from 4.96% to 2.83% on VSS; without
+# FREE_TAP_DELAY setup at SS then fell from +5.7 to -10.4 ps (r18 trial t4). END_REACH is the distance from a
+# row end to an M2 to M5 via stack of its rail beyond which the row end gets a strap, um.
+SUPPLY_PATCHES = 1
 END_REACH = 1.35
 
 # placement
@@ -92,6 +91,9 @@ CLOCK_SINK_SLEW = 55
 CLOCK_BRANCH_SLEW = 55
 # buffers on the trunk between the pin's buffer and the branch point
 TRUNK_REPEATERS = 0
+# buffer after each ungated port tap once the tree is built, or empty for none; with SUPPLY_PATCHES = 1,
+# BUFx12f moved those taps about 14 ps later and the setup WNS after the tree from -68.2 to -52.9 ps (r19)
+FREE_TAP_DELAY = BUFx12f_ASAP7_75t_SL
 CLOCK_RC_LAYER = M5
 CLOCK_MAX_SKEW = 20
 
@@ -141,7 +143,7 @@ FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT BANK_GAP NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN SUPPLY_PATCHES END_REACH
 export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT MACRO_BAND_LAYERS MACRO_BAND_ADJUSTMENT MACRO_BAND_IN_PLACEMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS PORT_REGISTER_BAND SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
-export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TAP_PULL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS CLOCK_MAX_SKEW
+export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TAP_PULL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS FREE_TAP_DELAY CLOCK_MAX_SKEW
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
 export ROUTE_TIME_LIMIT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TIME_LIMIT FILL_CELLS
 
