@@ -75,7 +75,10 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        layers' tracks, and no router violation. Run r15, with denser M6
        straps above and below the columns: 927 wires on M6 across the macro
        band (31%), 780 on M4 across the south band (86%), 229 edges over the
-       capacity given, all with free tracks, and no router violation. Not
+       capacity given, all with free tracks, and no router violation. Run
+       r19, with short M5 straps at row ends: 935 wires on M6 across the
+       macro band (31%), 738 on M4 across the south band (81%), 122 edges
+       over the capacity given, and no router violation. Not
        met: no overflow against the capacity given (signoff/pending,
        ``layout:overflow``).
    * - R5
@@ -146,10 +149,10 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - Gated share by the project's target check
        (``scripts/check_targets.py``), 95.4% against at least 85% on a
        placement of the RTL before commit 2ba1d39, and 95.2% on the placements
-       of r12 to r15. Gate enable slack at both corners in the clock
-       report on r15's final database: setup 34.2 to 129.5 ps and hold 202.4
-       to 461.1 ps at SS, setup 224.4 to 383.9 ps and hold 123.0 to 269.4 ps
-       at FF (r14: 11.7 to 110.1 and 248.0 to 487.4 ps at SS; r13: 60.3 to
+       of r12 to r15 and r19. Gate enable slack at both corners in the clock
+       report on r19's final database: setup 68.9 to 141.0 ps and hold 266.6
+       to 494.5 ps at SS, setup 352.8 to 411.8 ps and hold 166.5 to 277.9 ps
+       at FF (r15: 34.2 to 129.5 and 202.4 to 461.1 ps at SS; r14: 11.7 to 110.1 and 248.0 to 487.4 ps at SS; r13: 60.3 to
        121.1 and 276.5 to 538.1 ps). The gates' checks in the whole sign-off of r06.
    * - R11
      - With 5% OCV on about 200 ps of unshared tree, a 40 ps skew target
@@ -159,9 +162,10 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - Skew target of 30 ps without derate. Tap delay from the trunk rate,
        325 ps of insertion in all.
      - Per-region clock report (``scripts/clock_report.tcl``) at both
-       corners on r15's final database: insertion 411.8 ps at SS and
-       298.8 ps at FF, skew 85.3 and 69.0 ps with derates, 49.9 and
-       43.2 ps without (r14: 433.3 and 312.3 ps, 93.9 and 76.5 ps, 56.4 and
+       corners on r19's final database: insertion 471.3 ps at SS and
+       343.7 ps at FF, skew 104.4 and 83.4 ps with derates, 62.4 and
+       52.9 ps without (r15: 411.8 and 298.8 ps, 85.3 and 69.0 ps, 49.9 and
+       43.2 ps; r14: 433.3 and 312.3 ps, 93.9 and 76.5 ps, 56.4 and
        49.4 ps; r13: 447.9 and 318.1 ps, 75.7 and 75.6 ps, 46.8 and
        49.0 ps; r12: 456.9 and 311.1 ps, 98.6 and 71.6 ps, 58.5 and
        45.1 ps; r10: 526.3 and 366.1 ps, 101.0 and 79.3 ps, 59.7 and

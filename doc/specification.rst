@@ -147,7 +147,7 @@ keep-out gap between the columns of ports 3 and 4), counted from the route
 guides; tracks are counted over each band's height at the layer's pitch,
 before straps and macro blockages.
 
-.. list-table:: Wires across the centre cut at global route (r15, r14 in brackets)
+.. list-table:: Wires across the centre cut at global route (r19, r15 in brackets)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -157,24 +157,24 @@ before straps and macro blockages.
      - M6
      - Planned
    * - Macro
-     - 49 of 5,331 (51)
-     - 414 of 3,998 (421)
-     - 927 of 2,998, 31% (890, 30%)
+     - 51 of 5,331 (49)
+     - 393 of 3,998 (414)
+     - 935 of 2,998, 31% (927, 31%)
      - 2,130 on M6 (71%)
    * - Middle
-     - 297 of 1,141 (327)
-     - 401 of 856 (415)
-     - 354 of 642 (347)
+     - 304 of 1,141 (297)
+     - 408 of 856 (401)
+     - 342 of 642 (354)
      - 1,120 with the south band
    * - South
-     - 859 of 1,215 (903)
-     - 780 of 911, 86% (751, 82%)
-     - 478 of 683 (454)
+     - 895 of 1,215 (859)
+     - 738 of 911, 81% (780, 86%)
+     - 425 of 683 (478)
      - see middle
    * - North
-     - 1 of 502 (1)
-     - 7 of 376 (6)
-     - 0 of 282 (1)
+     - 5 of 502 (1)
+     - 3 of 376 (7)
+     - 0 of 282 (0)
      - local logic
 
 The counts at the cut are below the plan's, since the lane multiplexers of
@@ -189,9 +189,9 @@ port 4 (x = 285 um) the final wiring then uses 97 to 117 of every 156 M6
 tracks per 10 um from y = 100 to 250 um, where r11 used 131 to 143 from
 y = 60 to 200 um and 6 to 81 above y = 220 um, and the detailed router
 closes (r12).
-Global routing leaves 229 gcell edges over the capacity that it is given
-(r15; 131 in r14), all with free tracks of their layer, and the detailed
-router closes from up to 250.
+Global routing leaves 122 gcell edges over the capacity that it is given
+(r19; 229 in r15, 131 in r14), and the detailed router closes from up to
+250.
 
 Power grid
 ~~~~~~~~~~
@@ -208,13 +208,16 @@ M5.
      - Pitch for each rail
    * - M5
      - 0.12 um
-     - 10.8 um (5.4 um over the macros)
+     - 10.8 um, 5.4 um over the reorder macros, 2.7 um over the request
+       buffer macros, and one short strap inside each row end that lies more
+       than 1.35 um from the rail's nearest via stack
    * - M6, over the reorder columns
      - 0.288 um
      - 21.6 um
    * - M6, above and below the columns
      - 0.16 um
-     - 10.8 um
+     - 10.8 um, and one more VDD strap along each of the core's lower and
+       upper edges
    * - M7
      - 0.544 um, the widest of its table
      - 10.8 um
@@ -227,10 +230,15 @@ their straps are kept sparse, and M6 is the only horizontal signal layer over
 the columns. Above and below them M6's straps stand twice as close, so that
 no row lies more than 5.4 um from a strap of either rail; the drop fell from
 7.18% to 5.22% on VDD and from 9.70% to 5.46% on VSS with them (r15 record).
-M8 and M9 carry none. The sources are a 50 um array of bumps on each rail,
+Rows that end beside a memory lay up to 10.8 um from an M5 strap of a rail,
+and their cells drew current along the 0.018 um rails, so each such row end
+has a short strap of its own (flow/pdn_ends.tcl, 41 straps). Denser M5
+straps over the whole core would do the same, but their via stacks take M3
+and M4 tracks, and global routing then stopped at 320 to 603 edges over
+capacity (r17 trials). M8 and M9 carry none. The sources are a 50 um array of bumps on each rail,
 each a 16 um pad over the M9 straps of its rail, as given in the Wolin-MXB
-integration notes, section Power; fed at the pads, r15's layout drops 4.82%
-on VDD and 4.96% on VSS (r17 record). The static drop limit of 2% per
+integration notes, section Power; fed at the pads, r19's layout drops 2.24%
+on VDD and 2.95% on VSS (4.82% and 4.96% on r15's grid, r17 record). The static drop limit of 2% per
 rail is this block's share of the chip's drop. The macros draw an estimated
 65.6 mW at full rate (1.6 mW for each of 32 reorder macros and 0.9 mW for
 each of 16 request buffer macros).
@@ -261,7 +269,7 @@ placed netlist in four-state simulation and checks the place of each flop in
 its chain. On a placement of the RTL before commit 2ba1d39 it found 16 chains
 of 2,121 or 2,122 flops and a ring chain of 56 flops (34,003 scan flops in
 all), and passed. It fails on its bad input, in which two chains are swapped.
-On the placements of r12 to r15 it finds 16 chains of up to 2,139 flops and
+On the placements of r12 to r15 and r19 it finds 16 chains of up to 2,139 flops and
 the ring chain of 56 (34,268 scan flops), and passes.
 
 ``scan_en`` reaches every scan flop's enable through a buffer tree that the
@@ -284,9 +292,13 @@ pair gates in the south band. The flow moves each gate and each ungated tap
 0.7 of the way from there toward the branch point, which shortens the tree
 from the branch point more than it lengthens the leaf trees: the latest
 arrival at SS after the tree fell from 535.0 ps to 450.5 ps on estimated
-wires (r12 trials), and the final database reads 411.8 ps with derates at SS
-(r15), against 433.3 ps in r14, 447.9 ps in r13, 456.9 ps in r12 and
-526.3 ps in r11. The
+wires (r12 trials), and the final database reads 471.3 ps with derates at SS
+(r19), against 411.8 ps in r15, 433.3 ps in r14, 447.9 ps in r13, 456.9 ps
+in r12 and 526.3 ps in r11. Each ungated port tap drives its tree through
+one more buffer (BUFx12f), since the input ports' registers hang on those
+taps and their budgets count from the mean arrival (section Port timing
+reference); on r19's placement that moved the setup WNS after the tree from
+-68.2 to -52.9 ps. The
 regional gates and the trunk's buffers are SLVT cells. The port ingress registers with ``port_req_ready``
 and the count of data beats due, the allocator, the configuration unit, the
 reset synchronizer and every copy of the lane priority counter (section
@@ -318,8 +330,8 @@ core of 501.07 x 294.84 um the branch point lies about 35 um further from the
 pin and the farthest tap about 20 um further from the branch point, which adds
 about 17 ps at the trunk rate, for about 342 ps without derate and 359 ps with
 it. The trees built so far miss the limit at SS: 526.3 ps in r11,
-456.9 ps in r12, 447.9 ps in r13, 433.3 ps in r14 and 411.8 ps in r15, all
-with derates (see the pending list). The leaf trees take most of it, 224 ps below the gate
+456.9 ps in r12, 447.9 ps in r13, 433.3 ps in r14, 411.8 ps in r15 and
+471.3 ps in r19, all with derates (see the pending list). The leaf trees take most of it, 224 ps below the gate
 on r13's latest path and 280 ps on that of an r14 trial, in place of the
 table's 100 ps, because the registers of a region
 are not held to its strip and spread over about 150 x 250 um.
@@ -327,11 +339,11 @@ are not held to its strip and spread over about 150 x 250 um.
 Ungated flops must stay below 15% of ``xbar_clk`` flops. The project's target
 check (``scripts/check_targets.py``) found 95.4% of ``xbar_clk`` flops behind a
 regional gate on a placement of the RTL before commit 2ba1d39, which added
-the counter copies in the pair regions; on the placements of r12 to r15 it
+the counter copies in the pair regions; on the placements of r12 to r15 and r19 it
 finds 95.2%. The per-region clock report (``scripts/clock_report.tcl``) gives
-insertion, skew and enable slack for each gate at both corners; on r15's final
-database the gates' enable slack is 34.2 to 129.5 ps for setup and 202.4 to
-461.1 ps for hold at SS, and 224.4 to 383.9 ps and 123.0 to 269.4 ps at FF
+insertion, skew and enable slack for each gate at both corners; on r19's final
+database the gates' enable slack is 68.9 to 141.0 ps for setup and 266.6 to
+494.5 ps for hold at SS, and 352.8 to 411.8 ps and 166.5 to 277.9 ps at FF
 (with derates).
 
 Port timing reference
@@ -971,8 +983,9 @@ judged in part, since none has ended (the r12 and r13 records), r13 a
 layout that the sign-off has judged for slack, electrical, parasitics,
 routing, lvs, drc, power and ir, as checks alone, r14 a layout that it has
 judged for the same checks and for grid, placement, macros and corners, each
-alone, and in the first whole run to end (r16 record), and r15 the layout of the current
-flow, which it has judged for slack, electrical, parasitics, power and ir.
+alone, and in the first whole run to end (r16 record), r15 a layout that it
+has judged for slack, electrical, parasitics, power and ir, and r19 the layout
+of the current flow, which it has judged for slack, power and ir.
 
 RTL freeze
 ----------

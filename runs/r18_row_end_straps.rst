@@ -106,6 +106,7 @@ Decision
 Not taken: setup, which r15 meets in the sign-off, would fail. The grid
 stays r15's, with the patches kept behind ``SUPPLY_PATCHES`` for a floorplan
 or clock tree with setup margin at the input ports.
+r19 then takes them, with the ungated port taps one buffer later.
 
 Not run
 -------

@@ -199,3 +199,13 @@ placement reports.
      - 0 router violations
      - 85,501
      - `r18 <r18_row_end_straps.rst>`_
+   * - r19
+     - 35b7974
+     - GDS (trial c10 from t4's placement), sign-off of slack, power and ir
+     - +7.1 (SS), +108.5 (FF), extracted; sign-off +1.4 (SS)
+     - 0.00; sign-off 0.00
+     - +41.5 (SS), +20.1 (FF); sign-off met (+10.8)
+     - 122 edges over the capacity given
+     - 0 router violations
+     - 86,105
+     - `r19 <r19_free_tap_delay.rst>`_

@@ -11,11 +11,12 @@ gates.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of r15, which the committed flow builds
+The picture shows the final layout of r19, which the committed flow builds
 (cells and macros, nets hidden). Figures come from the records in
-[runs/](runs/runs.rst): r18 is a trial of the supply grid with straps at
-row ends (`SUPPLY_PATCHES = 1`, off) to GDS and the sign-off of its slack,
-power and ir; r17 is the sign-off of power and ir on r15's layout
+[runs/](runs/runs.rst): r19 is the flow of commit 35b7974 to GDS, with
+straps at row ends and the ungated port taps one buffer later, and the
+sign-off of its slack, power and ir; r18 is a trial of the same grid without
+the later taps, to GDS, and the sign-off of its slack, power and ir; r17 is the sign-off of power and ir on r15's layout
 with the bumps' pads as sources, and trials of the supply grid and the clock
 tree that were not taken; r15 is the flow of commit ad7643f to GDS, repeated
 exactly by the CI run of commit f90e34c, and the sign-off of its slack,
@@ -30,36 +31,35 @@ lvs and drc alone and that a whole sign-off run judged in part; r11 the flow
 of commit 6f41219 and the layout of the earlier whole runs; r10 the flow of
 commit fa5d012; r09 the flow of commit 4d7f6b8; r06 the first full pass;
 r07 the placement and clock trials; r05 the CI run of commit c0b0a17; r04
-the depth script on 551c2d1; r01 the first synthesis on 45eadd8. Figures of
-a later commit than their run's are unchanged by it, since later commits
-changed only documents, the pending list, the bump model (whose effect r17
-measures) and an option that is off and leaves r15's floorplan database
-unchanged (commit 4066f12).
+the depth script on 551c2d1; r01 the first synthesis on 45eadd8. The
+current flow's figures are r19's, and commits after 35b7974 change only the
+documents, the picture and the pending list; figures of earlier runs describe
+those runs' layouts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, uniform random 64-byte reads | at least 2.4 reads per cycle | 2.611 (depth 2), 2.597 (9), 2.580 (14) | r09 sign-off, r04 |
-| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS -9.5 ps with ideal clocks (r14: -27.4 ps) | r15 |
-| Clock period at SS, routed | 833 ps, SIGNOFF PASS | sign-off of r15's layout: met at every corner in both modes, +5.7 ps at SS in mode func; flow: +15.1 ps (SS), +138.6 ps (FF) on extracted wires; r14's layout: -16.9 ps at 34 endpoints | r15 sign-off, r15, r14 sign-off |
-| Hold | no violation at either corner | sign-off of r15's layout: met in both modes at every corner, +10.2 ps at worst (FF); flow: +50.1 ps (SS), +20.1 ps (FF) | r15 sign-off, r15 |
+| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS -56.1 ps with ideal clocks, outside the 5% (r15: -9.5 ps) | r19 |
+| Clock period at SS, routed | 833 ps, SIGNOFF PASS | sign-off of r19's layout: met at every corner in both modes, +1.4 ps at SS in mode func; flow: +7.1 ps (SS), +108.5 ps (FF) on extracted wires; r15's layout: +5.7 ps; r14's: -16.9 ps at 34 endpoints | r19 sign-off, r19, r15 sign-off, r14 sign-off |
+| Hold | no violation at either corner | sign-off of r19's layout: met in both modes at every corner, +10.8 ps at worst (FF); flow: +41.5 ps (SS), +20.1 ps (FF) | r19 sign-off, r19 |
 | Cells | about 85,000 | 149,968 at depth 2 (173,305 at depth 9) | r11, r01 |
 | Channel queue depth | nearest 85,000 cells within 2 to 14 | 2 | r01 |
-| Utilization | 56% | 55.2% placed, 58% final (84,959 um2 with macros) | r15 |
+| Utilization | 56% | 55.1% placed, 58% final (86,105 um2 with macros) | r19 |
 | Outline | about 1.7:1, fixed at RTL freeze | frozen: core 501.07 x 294.84 um (147,736 um2), die 505.39 x 299.16 um (151,192 um2) | r06 |
-| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r15 |
-| SLVT share of cells | at most 32% | 0.1% placed | r15 |
+| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r19 |
+| SLVT share of cells | at most 32% | 0.1% placed | r19 |
 | Latency, port to channel | at most 9 cycles | 8 (`test=latency`) | r05 |
 | Latency, channel to port once the tag is next | at most 8 cycles | 6 by the bench's count, 7 counted from the beat's own arrival | r05 |
-| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of up to 2,139 flops and 56 in the ring chain, shift simulation passes | r15 |
-| Equivalence of the flow's last netlist | proved | EQUIVALENT (final netlist, scan_en held at 0) | r15 (CI run of f90e34c) |
+| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of up to 2,139 flops and 56 in the ring chain, shift simulation passes | r19 |
+| Equivalence of the flow's last netlist | proved | EQUIVALENT (final netlist, scan_en held at 0) | r19 (CI run of 35b7974) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r11 sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | r05 |
-| Insertion delay at SS | at most 380 ps | 411.8 ps with derates (298.8 ps at FF); r14: 433.3 ps | r15 |
-| Skew | at most 60 ps with derates, 30 ps target without | 85.3 ps with derates, 49.9 ps without (SS); 69.0 and 43.2 ps (FF); r14: 93.9 and 56.4 ps (SS) | r15 |
-| Global routing | no overflow | 229 gcell edges over the capacity given after repair (a fifth of M6 held back over the macro band), all with free tracks of their layer; r14: 131 | r15 |
-| Detailed routing | no router violation | flow: none, no wiring fault; sign-off of r14's layout: clean | r15, r14 sign-off |
-| Slew | within the sign-off's limit (320 ps) at every pin | sign-off of r15's layout: met in both modes at every corner | r15 sign-off |
-| IR drop | at most 2% per rail from the bump array | 4.82% (VDD), 4.96% (VSS) at 238.5 mW, fed at the bumps' 16 um pads, the memories at the specification's power; 5.22% and 5.46% fed at one point a bump; r14: 7.18% and 9.70%; trial with straps at row ends: 2.18% and 2.83%, setup -10.4 ps | r17 sign-off, r15 sign-off, r18 sign-off |
+| Insertion delay at SS | at most 380 ps | 471.3 ps with derates (343.7 ps at FF); r15: 411.8 ps | r19 |
+| Skew | at most 60 ps with derates, 30 ps target without | 104.4 ps with derates, 62.4 ps without (SS); 83.4 and 52.9 ps (FF); r15: 85.3 and 49.9 ps (SS) | r19 |
+| Global routing | no overflow | 122 gcell edges over the capacity given after repair (a fifth of M6 held back over the macro band); r15: 229 | r19 |
+| Detailed routing | no router violation | flow: none, no wiring fault; sign-off of r14's layout: clean | r19, r14 sign-off |
+| Slew | within the sign-off's limit (320 ps) at every pin | sign-off of r15's layout: met in both modes at every corner; not judged on r19's | r15 sign-off |
+| IR drop | at most 2% per rail from the bump array | 2.24% (VDD), 2.95% (VSS) at 243.5 mW, fed at the bumps' 16 um pads, the memories at the specification's power; r15's grid: 4.82% and 4.96% (5.22% and 5.46% fed at one point a bump); r14: 7.18% and 9.70% | r19 sign-off, r17 sign-off |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: the whole run of r14's layout gave SIGNOFF FAIL on a stale pending row, with slack and ir open; see Status | r16 |
 
 ## Status
@@ -76,25 +76,25 @@ one single-threaded session for each mode, set the run's length. The
 requirements put the command's reach at about 110,000 synthesised cells in
 one level on ASAP7, and the depth-2 netlist has 149,968.
 
-The current flow (r15) meets setup and hold in the sign-off's slack check
+The current flow (r19) meets setup and hold in the sign-off's slack check
 on its own layout, which no whole run has judged. The sign-off's checks on
-r14's layout (the whole run) and r15's (checks alone) give:
+r14's layout (the whole run), r15's and r19's (checks alone) give:
 
-| Check | r14 | r15 (the current flow) |
-|---|---|---|
-| slack | setup -16.9 ps at SS in mode func, 34 endpoints, all on input port paths; hold met (+11.2 ps) | met at every corner in both modes: setup +5.7 ps at SS in mode func, hold +10.2 ps at FF |
-| electrical | met at every corner in both modes | met at every corner in both modes |
-| parasitics | every net complete | every net complete |
-| routing | clean: no marker, short or open | not run |
-| lvs | no short or open | not run |
-| drc | no rule broken in the 306 windows that the deck ran on | not run |
-| grid, placement, macros, corners | passed | not run |
-| clocks, sdc, constrained, exceptions | passed (the clocks row failed as stale) | not run |
-| power | passed, 238.6 mW | passed, 238.5 mW |
-| ir | 7.18% VDD, 9.70% VSS against 2% | 5.22% VDD, 5.46% VSS against 2%; 4.82% and 4.96% with the bumps' pads as sources (r17) |
+| Check | r14 | r15 | r19 (the current flow) |
+|---|---|---|---|
+| slack | setup -16.9 ps at SS in mode func, 34 endpoints, all on input port paths; hold met (+11.2 ps) | met at every corner in both modes: setup +5.7 ps at SS in mode func, hold +10.2 ps at FF | met at every corner in both modes: setup +1.4 ps at SS in mode func, hold +10.8 ps at FF |
+| electrical | met at every corner in both modes | met at every corner in both modes | not run |
+| parasitics | every net complete | every net complete | not run |
+| routing | clean: no marker, short or open | not run | not run |
+| lvs | no short or open | not run | not run |
+| drc | no rule broken in the 306 windows that the deck ran on | not run | not run |
+| grid, placement, macros, corners | passed | not run | not run |
+| clocks, sdc, constrained, exceptions | passed (the clocks row failed as stale) | not run | not run |
+| power | passed, 238.6 mW | passed, 238.5 mW | passed, 243.5 mW |
+| ir | 7.18% VDD, 9.70% VSS against 2% | 5.22% VDD, 5.46% VSS; 4.82% and 4.96% with the bumps' pads as sources (r17) | 2.24% VDD, 2.95% VSS, with the pads |
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure, at
-r15's figures and, for ir, r17's. CI runs the flow to GDS, the function checks and the early
+r19's figures. CI runs the flow to GDS, the function checks and the early
 checks of the sign-off command, and the project's own checks, which give
 SIGNOFF PARTIAL, never PASS.
 
@@ -109,55 +109,53 @@ synthesis to GDS as make stages with checkpoints (scan swap and stitching,
 placement, the planned trunk with twelve regional gates and leaf trees, global
 and detailed routing, ECO stage with repair rounds and the removal of surplus
 hold buffers, fill, extraction, merged GDS), a detailed route without
-violations and a final wiring without faults (r15), setup and hold in the
-sign-off of r15's layout, equivalence of the final netlist, the scan enable's
-slews (r13 to r15), the placed slack target (r15), the bump array of the
-supply, the hand-off views (`make handoff`, on r14's database), and the
+violations and a final wiring without faults (r19), setup and hold in the
+sign-off of r19's layout, equivalence of the final netlist, the scan enable's
+slews (r13 to r15), the bump array of the supply and its pads, the hand-off views (`make handoff`, on r14's database), and the
 project's checks of the floorplan, scan chains, gating share, Vt mix,
 utilization, four-state reset, per-region clock tree and routed layout, each
 seen to fail on its bad input in tests/cases.
 
 Open:
-- No whole sign-off run has judged r15's layout, which has had slack,
-  electrical, parasitics, power and ir alone. The whole run of r14's layout
-  took 4 h 35 min beside other work (r16 record).
-- Global routing leaves 229 edges over the capacity that it is given (r15),
-  since the flow holds back a fifth of M6 over the macro band; the router
-  reports all of them with free tracks of their layer, and the detailed
-  router closes from them. The count moves with small changes to the
-  placement: 75 in r13, 131 in r14, 175 and 229 in r15's trials.
-- The clock tree misses the 380 ps insertion limit at SS (411.8 ps with
-  derates; 298.8 ps at FF meets it) and the 60 ps skew limit (85.3 ps at SS,
-  69.0 ps at FF, with derates), and the 30 ps target without derates
-  (49.9 ps). The leaf trees below the regional gates take 220 to 280 ps,
+- No whole sign-off run has judged r19's layout, which has had slack, power
+  and ir alone; electrical, parasitics, routing, lvs, drc, clocks and the
+  rest were not run on it. The whole run of r14's layout took 4 h 35 min
+  beside other work (r16 record).
+- Setup in the sign-off has 1.4 ps to spare at SS, on `port_req_valid[5]`
+  into port 5's ready register, the path that binds every run (r14 -16.9,
+  r15 +5.7, r18 -10.4 ps), so a later placement can lose it.
+- The placed WNS with ideal clocks is -56.1 ps (r19), outside the 5% of the
+  period (-42 ps) that r05 to r15 kept; r15's placement read -9.5 ps. Every
+  part of the supply patches moved it (-18.3 to -47.7 ps, r18 record).
+- Global routing leaves 122 edges over the capacity that it is given (r19),
+  since the flow holds back a fifth of M6 over the macro band, and the
+  detailed router closes from them. The count moves with small changes to
+  the placement: 75 in r13, 131 in r14, 229 in r15, 90 in r18's trial.
+- The clock tree misses the 380 ps insertion limit at SS (471.3 ps with
+  derates; 343.7 ps at FF meets it) and the 60 ps skew limit (104.4 ps at SS and 83.4 ps at FF, with derates),
+  and the 30 ps target without derates (62.4 ps). r15's tree read 411.8 ps
+  and 49.9 ps: the tree on r19's placement came out 45 ps later (r18), and
+  the ungated port taps are one buffer later on purpose (r19). The leaf trees below the regional gates take 220 to 280 ps,
   since a region's registers spread over about 150 x 250 um. Wider wires on
   the tree's upper levels were tried (r14 trial n), but the global routes'
   estimate reads them as slower, so the repairs would work against them. A
   trunk repeater and sharper slew aims (r17 trials c1 to c6) improved the
   estimate after the tree by up to 11 ps, but the routed trees came out 26
   to 41 ps later than r15's, since the tree builder picked other levels.
-- The static drop on r15's layout is 4.82% on VDD and 4.96% on VSS at
-  238.5 mW against 2%, fed at the bumps' 16 um pads (r17), at the memories'
-  power from the specification (the sign-off reads the memories' Liberty
-  views without their placeholder power groups, `make views`). Both worst
-  points lie at row ends in the channels between two request buffer
-  memories, up to 10.8 um from the nearest M5 strap of their rail, so the
-  current runs along the 0.018 um rails. M5 straps every 2.7, 3.6 or 5.4 um
-  would shorten those rails, but their via stacks take M3 and M4 tracks, and
-  global routing then stopped at 320 to 603 edges over capacity with WNS
-  -116 to -264 ps (r17 trials t1 to t3). Wider M5 straps cost placement and
-  routing too much as well (r15 trial e2). Short M5 straps at those row ends
-  alone, with VDD straps along the core's lower and upper edges and denser
-  straps over the request buffers (`SUPPLY_PATCHES = 1`), cost under 1% of
-  the tracks and brought the drop to 2.18% on VDD and 2.83% on VSS, but the
-  placement and clock tree came out worse and setup failed by 10.4 ps in the
-  sign-off (r18 trial t4), so the flow leaves them off. Three grids have been measured:
-  r13's (9.45% and 14.48%), r14's wider upper mesh (7.18% and 9.70%) and
-  r15's denser M6 outside the reorder columns.
-- Setup in the sign-off has 5.7 ps to spare at SS, on `port_req_valid[5]`
-  into port 5's ready register, which the placer leaves far below its pin;
-  the margin moved from -16.9 ps to +5.7 ps between r14's and r15's
-  placements, so a later placement can lose it again.
+- The static drop on r19's layout is 2.24% on VDD and 2.95% on VSS at
+  243.5 mW against 2%, fed at the bumps' 16 um pads, at the memories' power
+  from the specification (the sign-off reads the memories' Liberty views
+  without their placeholder power groups, `make views`). VDD's worst point
+  lies at a clock buffer in the logic channel between port 6's and port 7's
+  columns, and VSS's along the core's lower edge, whose nearest VSS bumps
+  stand 50 um away. On r15's grid both worst points (4.82% and 4.96%) lay at
+  row ends beside the request buffer memories, up to 10.8 um from an M5
+  strap of their rail; the flow now puts a short M5 strap at each such row
+  end, a VDD strap on M6 along the core's lower and upper edges and denser
+  straps over the request buffers (`SUPPLY_PATCHES`, r18 and r19). M5 straps
+  every 2.7, 3.6 or 5.4 um over the whole core stopped global routing at 320
+  to 603 edges over capacity (r17 trials t1 to t3). Grids measured before:
+  r13's (9.45% and 14.48%), r14's (7.18% and 9.70%) and r15's.
 - The cell count is 1.76 times the specification's estimate of 85,000 at the
   smallest accepted depth (signoff/pending, key `cells`). The registers set
   the count, and nothing was cut to reach it. The locked limits state
@@ -189,7 +187,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow to GDS, the early sign-off on the placed DEF, the floorplan, target, scan, bump array, layout and clock checks against signoff/pending, equivalence of the final netlist with the RTL, and the four-state runs (2,200 s at 8 threads in the CI run of commit eeabf71, which repeated r15's figures and found the final netlist EQUIVALENT) |
+| `make ci` | The test command: the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow to GDS, the early sign-off on the placed DEF, the floorplan, target, scan, bump array, layout and clock checks against signoff/pending, equivalence of the final netlist with the RTL, and the four-state runs (1,788 s at 8 threads in the CI run of commit 35b7974, which repeated r19's figures and found the final netlist EQUIVALENT) |
 | `make bench` | The bench's runs in Verilator, outside the sign-off command |
 | `make depth` | The workload at channel queue depths 2, 9 and 14 |
 | `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | Flow stages, each leaving a checkpoint under `build/`; `make final` also streams the GDS |
