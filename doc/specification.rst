@@ -225,23 +225,23 @@ M5.
      - 2.0 um, the deck's widest
      - 6.48 um
 
-M5 and M6 carry signals over the logic channels and the macro band, so
-their straps are kept sparse, and M6 is the only horizontal signal layer over
-the columns. Above and below them M6's straps stand twice as close, so that
-no row lies more than 5.4 um from a strap of either rail; the drop fell from
-7.18% to 5.22% on VDD and from 9.70% to 5.46% on VSS with them (r15 record).
-Rows that end beside a memory lay up to 10.8 um from an M5 strap of a rail,
-and their cells drew current along the 0.018 um rails, so each such row end
-has a short strap of its own (flow/pdn_ends.tcl, 41 straps). Denser M5
-straps over the whole core would do the same, but their via stacks take M3
-and M4 tracks, and global routing then stopped at 320 to 603 edges over
-capacity (r17 trials). M8 and M9 carry none. The sources are a 50 um array of bumps on each rail,
-each a 16 um pad over the M9 straps of its rail, as given in the Wolin-MXB
-integration notes, section Power; fed at the pads, r19's layout drops 2.24%
-on VDD and 2.95% on VSS (4.82% and 4.96% on r15's grid, r17 record). The static drop limit of 2% per
-rail is this block's share of the chip's drop. The macros draw an estimated
-65.6 mW at full rate (1.6 mW for each of 32 reorder macros and 0.9 mW for
-each of 16 request buffer macros).
+M5 and M6 carry signals over the logic channels and the macro band, so their
+straps are kept sparse, and M6 is the only horizontal signal layer over the
+columns. Above and below them M6's straps stand twice as close, so that no row
+lies more than 5.4 um from a strap of either rail; the drop fell from 7.18% to
+5.22% on VDD and from 9.70% to 5.46% on VSS with them (r15 record). Rows that
+end beside a memory lay up to 10.8 um from an M5 strap of a rail, and their
+cells drew current along the 0.018 um rails, so each such row end has a short
+strap of its own (flow/pdn_ends.tcl, 41 straps). Denser M5 straps over the
+whole core would do the same, but their via stacks take M3 and M4 tracks, and
+global routing then stopped at 320 to 603 edges over capacity (r17 trials). M8
+and M9 carry none. The sources are a 50 um array of bumps on each rail, each a
+16 um pad over the M9 straps of its rail, as given in the Wolin-MXB
+integration notes, section Power; fed at the pads, r19's layout drops 2.24% on
+VDD and 2.95% on VSS (4.82% and 4.96% on r15's grid, r17 record). The static
+drop limit of 2% per rail is this block's share of the chip's drop. The macros
+draw an estimated 65.6 mW at full rate (1.6 mW for each of 32 reorder macros
+and 0.9 mW for each of 16 request buffer macros).
 
 Clocking
 --------
