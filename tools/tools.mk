@@ -55,7 +55,8 @@ $(BUILD)/synth/logic_models.v: tools/tools.mk
 	$(GATESYN) models $(addprefix --lib ,$(filter-out %_SEQ_RVT_SS_nldm_220123.lib %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(SS_LIBS))) -o $@
 
 # equivalence of the flow's last netlist with the RTL
-# Scan is held off: scan_en is 0, and the scan outputs leave both designs. The checker refuses inputs
+# Scan is held off: scan_en is 0, and the scan outputs leave both designs. Both designs start from both
+# resets held for 4 cycles, the specification's minimum reset length. The checker refuses inputs
 # behind a symbolic link or in its own folder, so it runs in the real folder with the inputs one below.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR := $(BUILD)/eqcheck
@@ -74,7 +75,8 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(EQ_WALL)|g' -e 's|@THREADS@|$(THREADS)|g' \
 	  -e "s|@LIBS@|$(EQ_LIBS)|" \
 	  tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	cd $$(realpath $(EQ_DIR)) && md5sum in/ref.v in/netlist.v && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; if [ $$status -eq 0 ]; then tail -3 eqcheck.log; else tail -40 eqcheck.log; fi; exit $$status
 
 empty :=
 space := $(empty) $(empty)
