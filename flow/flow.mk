@@ -30,6 +30,16 @@ CORE_MARGIN = 2.16
 # row end to an M2 to M5 via stack of its rail beyond which the row end gets a strap, um.
 SUPPLY_PATCHES = 1
 END_REACH = 1.35
+# SUPPLY_TAPS = 1 adds a VSS strap on M6 along the core's lower edge, and short M5 straps where a rail's
+# modelled drop from the cells' power exceeds TAP_DROP mV (flow/pdn_taps.tcl, before global routing); the
+# rails are modelled at TAP_RAIL_OHMS per um, taps go on free tracks within TAP_SEARCH um of the worst point,
+# and the data inputs toggle TAP_INPUT_ACTIVITY of the cycles in the power that sets them. It is off: in
+# r20's trials the drop met 2% on both rails, but setup missed by 8.5 ps after the ECO stage.
+SUPPLY_TAPS = 0
+TAP_DROP = 1.5
+TAP_RAIL_OHMS = 28
+TAP_SEARCH = 1.5
+TAP_INPUT_ACTIVITY = 0.5
 
 # placement
 # The target density is the utilization, so that the placer spreads the cells over all logic channels; at
@@ -142,6 +152,7 @@ FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT BANK_GAP NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN SUPPLY_PATCHES END_REACH
+export SUPPLY_TAPS TAP_DROP TAP_RAIL_OHMS TAP_SEARCH TAP_INPUT_ACTIVITY
 export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT MACRO_BAND_LAYERS MACRO_BAND_ADJUSTMENT MACRO_BAND_IN_PLACEMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS PORT_REGISTER_BAND SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
 export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TAP_PULL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS FREE_TAP_DELAY CLOCK_MAX_SKEW
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
@@ -197,7 +208,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/bands.tcl flow/
 	$(call run_stage,cts)
 	$(call corner_reports,4_cts)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl tools/pnr.tcl flow/bands.tcl flow/adjust.tcl flow/repair.tcl
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/pdn_taps.tcl tools/pnr.tcl flow/bands.tcl flow/adjust.tcl flow/repair.tcl
 	$(call run_stage,route)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl tools/pnr.tcl flow/repair.tcl

@@ -52,6 +52,11 @@ if {$::env(SUPPLY_PATCHES)} {
   add_pdn_stripe -grid core -layer M6 -width 0.16 -pitch $band_pitch -offset [expr {$core_top - $core_bottom - 0.46}] \
     -number_of_straps 1 -nets VDD -snap_to_grid
 }
+# With SUPPLY_TAPS = 1 a VSS strap runs along the core's lower edge too, over the lowest rail, where the rows
+# of input buffers under the channel pins lie 2.7 um from the band's first VSS strap and 50 um from a VSS bump.
+if {$::env(SUPPLY_TAPS)} {
+  add_pdn_stripe -grid core -layer M6 -width 0.16 -pitch $band_pitch -offset 0.0 -number_of_straps 1 -nets VSS -snap_to_grid
+}
 puts [format "pdn: M6 columns %.2f to %.2f um, %d sets from %.2f, %d band sets below, band sets above from %.2f" \
   $columns_bottom $columns_top $column_sets $column_offset $south_sets $north_offset]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 8.1

@@ -14,6 +14,22 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
 source flow/bands.tcl
 set report_dir $::env(FLOW_DIR)/reports
 
+# supply taps
+# With SUPPLY_TAPS = 1 each cell's power at SS, with the data inputs toggling TAP_INPUT_ACTIVITY of the
+# cycles, sets the short M5 straps that flow/pdn_taps.tcl adds where a rail's modelled drop exceeds TAP_DROP.
+if {$::env(SUPPLY_TAPS)} {
+  set_power_activity -input -activity $::env(TAP_INPUT_ACTIVITY)
+  report_power -corner slow -instances [get_cells *] -digits 3 > $report_dir/5_route_power.txt
+  set tap_power [dict create]
+  foreach line [split [exec cat $report_dir/5_route_power.txt] "\n"] {
+    if {[llength $line] == 5 && [string is double -strict [lindex $line 3]]} {
+      dict set tap_power [string map {\\ {}} [lindex $line 4]] [lindex $line 3]
+    }
+  }
+  puts "route: power of [dict size $tap_power] cells read for the supply taps"
+  source flow/pdn_taps.tcl
+}
+
 # global route
 if {$::env(ROUTE_LAYER_ADJUSTMENT) > 0} {
   set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
