@@ -204,6 +204,60 @@ report_worst_slack -max -digits 1 > $report_dir/4_cts_before_repair.txt
 report_worst_slack -min -digits 1 >> $report_dir/4_cts_before_repair.txt
 report_tns -digits 1 >> $report_dir/4_cts_before_repair.txt
 
+# later clocks for input registers
+# With INPUT_CLOCK_DELAY set, each register that an input port path reaches with less than
+# INPUT_CLOCK_SLACK ps of setup at SS once the tree is built takes its clock through one more buffer of that
+# cell, shared by such registers on one clock net. The input budgets count from the mean arrival at the port
+# registers, and the leaf trees of a region spread over about 50 ps.
+if {$::env(INPUT_CLOCK_DELAY) ne ""} {
+  set late_inputs [find_timing_paths -path_delay max -corner slow -from [all_inputs -no_clocks] \
+    -slack_max $::env(INPUT_CLOCK_SLACK) -group_path_count 100000 -endpoint_path_count 1]
+  set clock_loads [dict create]
+  foreach path $late_inputs {
+    set pin [get_property $path endpoint]
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set db_inst [$block findInst [get_full_name $inst]]
+    if {$db_inst eq "NULL" || ![[$db_inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin [$db_inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {![info exists input_clock_seen($name)]} {
+      set input_clock_seen($name) 1
+      foreach inst_pin [get_pins -of_objects $inst] {
+        if {[get_property $inst_pin lib_pin_name] eq "CLK"} {
+          dict lappend clock_loads [[$clock_pin getNet] getName] $inst_pin
+        }
+      }
+    }
+  }
+  set delayed 0
+  set index 0
+  if {$::env(INPUT_CLOCK_DELAY) ni $::env(CLOCK_BUFFERS)} {
+    error "cts: INPUT_CLOCK_DELAY $::env(INPUT_CLOCK_DELAY) is none of CLOCK_BUFFERS"
+  }
+  unset_dont_use $::env(INPUT_CLOCK_DELAY)
+  dict for {net pins} $clock_loads {
+    insert_buffer -load_pins $pins -buffer_cell $::env(INPUT_CLOCK_DELAY) \
+      -buffer_name clock_input_delay$index -net_name clock_input_delayed$index
+    incr index
+    incr delayed [llength $pins]
+  }
+  set_dont_use $::env(INPUT_CLOCK_DELAY)
+  puts "clock: $delayed input registers on $index clock nets delayed by one $::env(INPUT_CLOCK_DELAY)"
+  estimate_parasitics -placement
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1 >> $report_dir/4_cts_before_repair.txt
+}
+
 # repairs at both corners
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
