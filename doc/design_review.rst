@@ -153,7 +153,8 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        report on r19's final database: setup 68.9 to 141.0 ps and hold 266.6
        to 494.5 ps at SS, setup 352.8 to 411.8 ps and hold 166.5 to 277.9 ps
        at FF (r15: 34.2 to 129.5 and 202.4 to 461.1 ps at SS; r14: 11.7 to 110.1 and 248.0 to 487.4 ps at SS; r13: 60.3 to
-       121.1 and 276.5 to 538.1 ps). The gates' checks in the whole sign-off of r06.
+       121.1 and 276.5 to 538.1 ps). The gates' checks in the whole sign-off
+       runs of r06 and r20 (r19's layout).
    * - R11
      - With 5% OCV on about 200 ps of unshared tree, a 40 ps skew target
        becomes 60 ps, and the tap delay was taken as 60 ps instead of 66 to
@@ -171,7 +172,10 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        45.1 ps; r10: 526.3 and 366.1 ps, 101.0 and 79.3 ps, 59.7 and
        50.7 ps). Not met: the 380 ps limit at SS, the 60 ps limit and
        the 30 ps target (signoff/pending, keys clock:insertion:slow,
-       clock:skew:slow and clock:skew:fast).
+       clock:skew:slow and clock:skew:fast). The sign-off's clocks check on
+       r19's layout (r20) passed: port register skew 38.0 ps at SS, 33.1 ps
+       at TT and 30.3 ps at FF against 41.65 ps, clock slew 40.1 ps at TT
+       against 60 ps.
    * - R12
      - A 187 um macro band is shorter than a 187.2 um column, and abutted
        columns leave no room for the keep-outs that the floorplan check holds.

@@ -238,10 +238,15 @@ global routing then stopped at 320 to 603 edges over capacity (r17 trials). M8
 and M9 carry none. The sources are a 50 um array of bumps on each rail, each a
 16 um pad over the M9 straps of its rail, as given in the Wolin-MXB
 integration notes, section Power; fed at the pads, r19's layout drops 2.24% on
-VDD and 2.95% on VSS (4.82% and 4.96% on r15's grid, r17 record). The static
-drop limit of 2% per rail is this block's share of the chip's drop. The macros
-draw an estimated 65.6 mW at full rate (1.6 mW for each of 32 reorder macros
-and 0.9 mW for each of 16 request buffer macros).
+VDD and 2.95% on VSS (4.82% and 4.96% on r15's grid, r17 record). Its worst
+points lie at strong cells that draw their current along the rails: a row of
+input buffers under the channel pins and the large clock buffers. Short M5
+taps at such cells, with a VSS strap along the core's lower edge (the flow's
+``SUPPLY_TAPS`` option, off), took a trial layout to 1.77% on both rails,
+but the trials' final setup missed by 2.3 to 8.6 ps at SS (r20 record). The
+static drop limit of 2% per rail is this block's share of the chip's drop. The
+macros draw an estimated 65.6 mW at full rate (1.6 mW for each of 32 reorder
+macros and 0.9 mW for each of 16 request buffer macros).
 
 Clocking
 --------
@@ -985,7 +990,8 @@ routing, lvs, drc, power and ir, as checks alone, r14 a layout that it has
 judged for the same checks and for grid, placement, macros and corners, each
 alone, and in the first whole run to end (r16 record), r15 a layout that it
 has judged for slack, electrical, parasitics, power and ir, and r19 the layout
-of the current flow, which it has judged for slack, power and ir.
+of the current flow, which it has judged for slack, power and ir alone and in
+the second whole run to end (r20 record), open on ir alone.
 
 RTL freeze
 ----------

@@ -209,3 +209,14 @@ placement reports.
      - 0 router violations
      - 86,105
      - `r19 <r19_free_tap_delay.rst>`_
+   * - r20
+     - 1c17b60 (layout), 65a5e13 and 6449432 (trials)
+     - whole sign-off of r19's layout; trials t9 and t10 to GDS, t11 to the
+       ECO stage, t12 stopped at global route
+     - sign-off +1.4 (SS); t9 -2.3, t10 -8.6 (SS), extracted
+     - t10 -0.03
+     - sign-off met (+10.8); t10 +45.5 (SS), +18.9 (FF)
+     - t9 167, t10 192 edges over the capacity given
+     - sign-off drc passed; t9 3, t10 0 router violations
+     - 86,105; t9 84,658, t10 84,768
+     - `r20 <r20_whole_signoff_and_supply_taps.rst>`_
