@@ -142,9 +142,9 @@ against 41.65 ps, over 8,998 port registers, and 0.4 to 0.6 ps for
 ``ring_clk`` over 34. The clock slew at TT was 40.1 ps at worst against
 60 ps, and the tree reached all 34,326 clock pins in both modes. The port
 audits of both modes started once the timing sessions had ended (about
-19:44) and had ended by 22:50; routing ended last. runs/signoff.csv is written by this run's
-``--record`` and holds its main figures (setup +0.001369 ns, hold
-+0.010809 ns, 243.46 mW); it replaces r16's.
+19:44) and had ended by 22:50; routing ended last. runs/signoff.csv is
+written by this run's ``--record`` and holds its main figures (setup
++0.001369 ns, hold +0.010809 ns, 243.46 mW); it replaces r16's.
 
 Supply taps (trials t9 to t13, not taken)
 -----------------------------------------
@@ -173,10 +173,12 @@ M6 along the core's lower edge, over the lowest rail, and before global
 routing puts a short M5 strap of a rail's net, with the grid's via stacks,
 on a free track at each point where the modelled drop along the rail
 exceeds 1.5 mV, with each cell's power at SS from the flow's own power
-report (data inputs at half activity). The flow's power reads the clock
-buffers within 10% of the sign-off's, but other logic about 3.5 times
-higher, so the taps are more than the sign-off's power would call for: on
-r19's layout the same model with the sign-off's power placed 1,715.
+report (data inputs at half activity). On r19's clock tree database, with
+the default activity, the flow's power read the clock buffers within 10% of
+the sign-off's, the input buffers at about a fifth of it, hence the half
+activity on the data inputs, and other logic about 3.5 times higher, so the
+taps are more than the sign-off's power would call for: on r19's layout the
+same model with the sign-off's power placed 1,715.
 
 The trials ran the files of commit 65a5e13 (t9 to t11) or 6449432 (t12,
 t13) with ``SUPPLY_TAPS = 1`` and the other settings named below on make's
@@ -223,8 +225,8 @@ command line, from r19's synthesis netlist, at 8 threads but for t11 (4).
      - +45.5, +18.9 ps
    * - Clock at SS: earliest, latest, skew, latest with derates
      - 386.5, 448.8, 62.4, 471.3 ps
-     - not read
      - 333.1, 404.1, 70.9, 424.3 ps
+     - 323.8, 394.3, 70.5, 414.0 ps
    * - Area
      - 86,105 um2, 58%
      - 84,658 um2, 57%
@@ -272,9 +274,9 @@ routing's repairs -81.2 ps with 294 edges over capacity (t10: -49.0 ps,
 192 edges). The run was stopped there.
 
 t13 ran the route stage again on t9's clock tree database with
-``TAP_DROP = 3.0``, which placed 1,522 taps. Global routing kept 382 edges over capacity after its
-repairs (setup WNS -48.1 ps), over the flow's limit, so the route stage
-stopped before detailed routing. The counts after global routing's repairs
+``TAP_DROP = 3.0``, which placed 1,522 taps. Global routing kept 382 edges
+over capacity after its repairs (setup WNS -48.1 ps), over the flow's limit,
+so the route stage stopped before detailed routing. The counts after global routing's repairs
 (122 in r19, 167, 192 and 382 here) move with small changes, as in r13 to
 r19, and did not fall with fewer taps.
 
