@@ -146,6 +146,18 @@ audits of both modes started once the timing sessions had ended (about
 written by this run's ``--record`` and holds its main figures (setup
 +0.001369 ns, hold +0.010809 ns, 243.46 mW); it replaces r16's.
 
+Hand-off views
+--------------
+
+``make handoff`` on the same build wrote the views from r19's final
+database in three sessions of 20, 19 and 11 s at 4 threads: the abstract
+with 6,435 pins, the SS and fast-corner timing views (16.7 MB each), the
+constraints of both modes, and copies of the netlist, SPEF and GDS. Each
+timing view comes from a session that holds its own corner alone; the first
+entry of the clock-to-output table of ``port_req_ready[3]`` reads 685.9 ps
+at SS and 447.4 ps at the fast corner. The integration notes' checks of the
+views against the flat block were made on r14's views and were not repeated.
+
 Supply taps (trials t9 to t13, not taken)
 -----------------------------------------
 

@@ -118,7 +118,8 @@ hold buffers, fill, extraction, merged GDS), a detailed route without
 violations and a final wiring without faults (r19), the whole sign-off run
 of r19's layout with every check but ir passed (r20), equivalence of the
 final netlist after reset, the scan enable's
-slews (r13 to r15), the bump array of the supply and its pads, the hand-off views (`make handoff`, on r14's database), and the
+slews (r13 to r15), the bump array of the supply and its pads, the hand-off views (`make handoff`, written from r19's database in r20; the
+integration notes' checks of them against the flat block were made on r14's), and the
 project's checks of the floorplan, scan chains, gating share, Vt mix,
 utilization, four-state reset, per-region clock tree and routed layout, each
 seen to fail on its bad input in tests/cases.
