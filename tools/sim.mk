@@ -1,4 +1,4 @@
-# four-state runs in Poppy: the RTL, and the synthesized netlist when it exists
+# four-state runs in Poppy: the RTL and the synthesized netlist
 
 POPPY ?= poppy
 FOURSTATE_DIR := $(BUILD)/fourstate
@@ -23,18 +23,28 @@ $(FOURSTATE_DIR)/cells_lvt_slvt.v: $(ASAP7_CELL_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $@.body >> $@
 	rm $@.body
 
+# ring_clk phases in ps
+FOURSTATE_PHASES ?= 0 250 500 750 1000 1250 1500 1750 2000 2250 2500 2750 3000 3250 3500 3750
+FOURSTATE_SIM = $(POPPY) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top fourstate_tb --seed 1
+
+# a missing netlist fails the target, since its runs are part of the check
 fourstate: $(FOURSTATE_DIR)/cells_lvt_slvt.v
 	@mkdir -p $(FOURSTATE_DIR)
-	printf '%s\n' $(ASAP7_CELL_MODELS) $(FOURSTATE_MODELS) $(FOURSTATE_RTL) tests/fourstate_tb.sv > $(FOURSTATE_DIR)/rtl.f
-	$(POPPY) sim -nospecify -f $(FOURSTATE_DIR)/rtl.f --top fourstate_tb --seed 1 > $(FOURSTATE_DIR)/rtl.log 2>&1; \
-	  status=$$?; grep -E 'FOURSTATE|Error|error' $(FOURSTATE_DIR)/rtl.log | head -20; \
-	  [ $$status -eq 0 ] && grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/rtl.log
-	@if [ -f $(FOURSTATE_NETLIST) ]; then \
-	  printf '%s\n' $(ASAP7_CELL_MODELS) $(FOURSTATE_DIR)/cells_lvt_slvt.v $(FOURSTATE_MODELS) $(FOURSTATE_NETLIST) \
-	    tests/fourstate_tb.sv > $(FOURSTATE_DIR)/netlist.f; \
-	  $(POPPY) sim -nospecify -f $(FOURSTATE_DIR)/netlist.f --top fourstate_tb --seed 1 > $(FOURSTATE_DIR)/netlist.log 2>&1; \
-	  status=$$?; grep -E 'FOURSTATE|Error|error' $(FOURSTATE_DIR)/netlist.log | head -20; \
-	  [ $$status -eq 0 ] && grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/netlist.log; \
-	else \
-	  echo "no synthesized netlist at $(FOURSTATE_NETLIST): netlist run not done"; \
-	fi
+	@printf '%s\n' $(ASAP7_CELL_MODELS) $(FOURSTATE_MODELS) $(FOURSTATE_RTL) tests/fourstate_tb.sv > $(FOURSTATE_DIR)/rtl.f
+	@printf '%s\n' $(ASAP7_CELL_MODELS) $(FOURSTATE_DIR)/cells_lvt_slvt.v $(FOURSTATE_MODELS) $(FOURSTATE_NETLIST) \
+	  tests/fourstate_tb.sv > $(FOURSTATE_DIR)/netlist.f
+	@failed=0; start=$$(date +%s); \
+	for view in rtl netlist; do \
+	  if [ $$view = netlist ] && [ ! -f $(FOURSTATE_NETLIST) ]; then \
+	    echo "netlist  FAIL: no synthesized netlist at $(FOURSTATE_NETLIST)"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  for phase in $(FOURSTATE_PHASES); do \
+	    log=$(FOURSTATE_DIR)/$$view.$$phase.log; \
+	    $(FOURSTATE_SIM) -f $(FOURSTATE_DIR)/$$view.f +ring_phase_ps=$$phase > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^FOURSTATE PASS' $$log; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-8s %4s ps  %s\n' $$view $$phase $$result; \
+	    [ $$result = pass ] || grep -E 'FOURSTATE|rror' $$log | head -10; \
+	  done; \
+	done; \
+	echo "four-state runs: $$failed failed in $$(( $$(date +%s) - start )) s, logs in $(FOURSTATE_DIR)"; \
+	[ $$failed -eq 0 ]
