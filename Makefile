@@ -24,7 +24,7 @@ include scripts/checks.mk
 include model/murphi/murphi.mk
 
 # continuous integration: function checks, the flow to GDS, early sign-off and own checks
-ci: ci-function place ci-early check-floorplan check-targets check-scan check-power-sources final check-layout \
+ci: ci-function bench-late-sync place ci-early check-floorplan check-targets check-scan check-power-sources final check-layout \
   clock-report eqcheck fourstate
 
 # memory views for the sign-off, without the platform's placeholder power

@@ -13,6 +13,13 @@ module wolin_mxb_tb;
   localparam int PRIVATE_LINES = 6;
   localparam int SHARED_LINES = 12;
 
+  // with the late synchronizer model a domain may take its reset an edge later
+`ifdef MXB_LATE_SYNC
+  localparam int SYNC_MARGIN = 1;
+`else
+  localparam int SYNC_MARGIN = 0;
+`endif
+
   // request generators
   localparam int GEN_OFF = 0;
   localparam int GEN_READS = 1;
@@ -129,9 +136,10 @@ module wolin_mxb_tb;
     end
   end
 
-  // rising edges since each reset pin last changed
+  // rising edges since each reset pin last changed, and since xbar_rst_n last fell
   int xbar_edges = 0;
   logic xbar_level = 1'b0;
+  int xbar_fall_edges = 0;
   int ring_edges = 0;
   logic ring_level = 1'b0;
 
@@ -141,6 +149,11 @@ module wolin_mxb_tb;
       xbar_edges <= 1;
     end else if (xbar_edges < 1000000) begin
       xbar_edges <= xbar_edges + 1;
+    end
+    if (!xbar_rst_n && xbar_level) begin
+      xbar_fall_edges <= 1;
+    end else if (xbar_fall_edges < 1000000) begin
+      xbar_fall_edges <= xbar_fall_edges + 1;
     end
   end
 
@@ -153,14 +166,31 @@ module wolin_mxb_tb;
     end
   end
 
-  // a domain holds its outputs low from the third edge after its pin falls
-  // up to the second edge after it rises
-  function automatic bit xbar_held();
-    return (xbar_level == 1'b0 && xbar_edges >= 3) || (xbar_level == 1'b1 && xbar_edges <= 2);
+  // held outputs of the crossbar: the readies from the third edge after xbar_rst_n falls until at least the
+  // third after it rises, the valids from the fourth until at least the fourth
+  function automatic bit readies_held();
+    return (xbar_level == 1'b0 && xbar_edges >= 3 + SYNC_MARGIN) || (xbar_level == 1'b1 && xbar_edges <= 2);
   endfunction
 
+  function automatic bit valids_held();
+    return (xbar_level == 1'b0 && xbar_edges >= 4 + SYNC_MARGIN) || (xbar_level == 1'b1 && xbar_edges <= 3);
+  endfunction
+
+  function automatic bit xbar_held();
+    return readies_held() || valids_held();
+  endfunction
+
+  // the fourth edge after xbar_rst_n falls, the fifth behind a late first stage, may still sample a valid beat,
+  // and after a reset of minimum length that edge can follow the rise. The L2 and controller models stay in
+  // reset until it has passed, so that such a beat is discarded with the rest of the link state.
+  function automatic bit xbar_models_may_start();
+    return xbar_rst_n && xbar_fall_edges >= 4 + SYNC_MARGIN;
+  endfunction
+
+  // the ring domain holds its outputs low from the third edge after its pin falls up to the second edge after
+  // it rises
   function automatic bit ring_held();
-    return (ring_level == 1'b0 && ring_edges >= 3) || (ring_level == 1'b1 && ring_edges <= 2);
+    return (ring_level == 1'b0 && ring_edges >= 3 + SYNC_MARGIN) || (ring_level == 1'b1 && ring_edges <= 2);
   endfunction
 
   // run state
@@ -327,6 +357,25 @@ module wolin_mxb_tb;
   logic [255:0] hold_data[PORTS];
   logic hold_last[PORTS];
   logic hold_write[PORTS];
+
+  // beats offered at the edge before the crossbar's logic resets and at the edge at which it does
+  bit offer_at_reset = 0;
+  longint reset_offers = 0;
+
+  function automatic bit offering();
+    return offer_at_reset && !xbar_rst_n && xbar_level == 1'b0 && xbar_edges >= 2 && xbar_edges <= 3 + SYNC_MARGIN;
+  endfunction
+
+  // reset edges seen inside the crossbar, per fall of xbar_rst_n
+  bit early_seen = 0;
+  bit early_missed = 0;
+  bit logic_reset_seen = 0;
+  longint reset_edges_checked = 0;
+  longint reset_edges_late = 0;
+  longint logic_reset_edges = 0;
+
+  // credits sent at the earliest edge that the interface allows
+  longint credits_at_earliest = 0;
 
   // reset pulses requested by the runs, in cycles of the pin's clock
   int xbar_reset_request = 0;
@@ -759,14 +808,16 @@ module wolin_mxb_tb;
         reset_xbar_models();
         xbar_models_reset = 1;
       end
-    end else begin
-      if (xbar_models_reset) begin
+    end else if (xbar_models_reset) begin
+      // the edge just passed belongs to the reset
+      if (xbar_models_may_start()) begin
         xbar_models_reset = 0;
         xbar_release_cycle = cycle;
         first_accept_after_reset = -1;
         tracker.restart((!ring_rst_n || ring_held()) ? hash_cfg_t'(0) : registers.values(), cycle);
         quiet_since = cycle;
       end
+    end else begin
       xbar_edge();
     end
 
@@ -862,6 +913,11 @@ module wolin_mxb_tb;
       port_req_data[p] = {$urandom(), $urandom(), $urandom(), $urandom()};
       if (!out_of_reset) begin
         port_rsp_ready[p] = 1'b0;
+        if (offering()) begin
+          port_req_valid[p] = 1'b1;
+          port_req_data[p] = make_header($urandom_range(1), random_line_addr(), random_mask(), $urandom(), $urandom(),
+                                         $urandom());
+        end
         continue;
       end
       if (gen_mode[p] != GEN_OFF && port_queue[p].size() < 2 && $urandom_range(99) < gen_percent) begin
@@ -891,11 +947,14 @@ module wolin_mxb_tb;
 
     for (int c = 0; c < CHANNELS; c++) begin
       chan_req_credit[c] = 1'b0;
-      if (out_of_reset && xbar_level == 1'b1 && xbar_edges >= 3 + credit_delay + chan_credit_delay[c] &&
+      if (out_of_reset && xbar_level == 1'b1 && xbar_edges >= 4 + credit_delay + chan_credit_delay[c] &&
           chan_credits_owed[c] > 0 &&
           !credit_hold[c] && $urandom_range(99) < credit_percent) begin
         chan_req_credit[c] = 1'b1;
         chan_credits_owed[c]--;
+        if (xbar_edges == 4) begin
+          credits_at_earliest++;
+        end
       end
       if (out_of_reset && !chan_presenting[c] && chan_pool[c].size() > 0 && !response_hold[c] &&
           $urandom_range(99) >= stall_percent[c]) begin
@@ -923,6 +982,12 @@ module wolin_mxb_tb;
         chan_rsp_beat[c] = $urandom();
         chan_rsp_write[c] = $urandom();
       end
+      if (offering()) begin
+        chan_rsp_valid[c] = 1'b1;
+      end
+    end
+    if (offering()) begin
+      reset_offers++;
     end
   endfunction
 
@@ -931,15 +996,56 @@ module wolin_mxb_tb;
   logic [7:0] ready_before = '0;
   logic [7:0] chan_ready_before = '0;
 
+  // port_req_ready after a crossbar reset, against the later rise of the two reset pins
+  real xbar_rise_ns = 0.0;
+  real ring_rise_ns = 0.0;
+  real ready_rise_ns = -1.0;
+  real ready_worst_cycles = 0.0;
+
   always @(posedge xbar_clk) begin
     #0.001;
+    if (xbar_rst_n && ready_rise_ns < 0.0 && port_req_ready === 8'hff && ready_before !== 8'hff) begin
+      ready_rise_ns = $realtime - 0.001;
+    end
     ready_before = port_req_ready;
     chan_ready_before = chan_rsp_ready;
   end
 
+  always @(posedge xbar_rst_n) begin
+    xbar_rise_ns = $realtime;
+  end
+
+  always @(negedge xbar_rst_n) begin
+    ready_rise_ns = -1.0;
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_rise_ns = $realtime;
+  end
+
+  function automatic void check_ready_bound(string what);
+    real later_ns;
+    real limit_ns;
+    real cycles;
+    later_ns = xbar_rise_ns > ring_rise_ns ? xbar_rise_ns : ring_rise_ns;
+    limit_ns = 26.0 * xbar_period_ns + 12.0 * ring_period_ns;
+    if (ready_rise_ns < 0.0) begin
+      fail($sformatf("%s: port_req_ready has not risen since the crossbar reset", what));
+      return;
+    end
+    cycles = (ready_rise_ns - later_ns) / xbar_period_ns;
+    if (cycles > ready_worst_cycles) begin
+      ready_worst_cycles = cycles;
+    end
+    if (ready_rise_ns - later_ns > limit_ns) begin
+      fail($sformatf("%s: port_req_ready rose %0.2f ns after the later reset pin, limit 26 xbar_clk and 12 ring_clk cycles (%0.2f ns)",
+                     what, ready_rise_ns - later_ns, limit_ns));
+    end
+  endfunction
+
   always @(negedge xbar_clk) begin
     #0.001;
-    if (!xbar_held() && xbar_rst_n) begin
+    if (!readies_held() && xbar_rst_n) begin
       if (port_req_ready !== ready_before) begin
         fail("port_req_ready changed with port_req_valid in the same cycle");
       end
@@ -956,20 +1062,53 @@ module wolin_mxb_tb;
     sampled_chan_valid = chan_req_valid;
     sampled_chan_data = chan_req_data;
     sampled_chan_ready = chan_rsp_ready;
-    if (xbar_held()) begin
-      if (port_req_ready !== 8'h00 || port_rsp_valid !== 8'h00 || chan_req_valid !== 8'h00 || chan_rsp_ready !== 8'h00) begin
-        fail($sformatf("crossbar in reset (edge %0d %s xbar_rst_n): ready %h rsp_valid %h chan_valid %h chan_ready %h",
-                       xbar_edges, either(xbar_level, "after rise of", "after fall of"), port_req_ready, port_rsp_valid,
-                       chan_req_valid, chan_rsp_ready));
-      end
-    end else if (xbar_rst_n && !xbar_models_reset) begin
+    if (readies_held() && (port_req_ready !== 8'h00 || chan_rsp_ready !== 8'h00)) begin
+      fail($sformatf("crossbar in reset (edge %0d %s xbar_rst_n): ready %h chan_ready %h", xbar_edges,
+                     either(xbar_level, "after rise of", "after fall of"), port_req_ready, chan_rsp_ready));
+    end
+    if (valids_held() && (port_rsp_valid !== 8'h00 || chan_req_valid !== 8'h00)) begin
+      fail($sformatf("crossbar in reset (edge %0d %s xbar_rst_n): rsp_valid %h chan_valid %h", xbar_edges,
+                     either(xbar_level, "after rise of", "after fall of"), port_rsp_valid, chan_req_valid));
+    end
+    if (!xbar_held() && xbar_rst_n && !xbar_models_reset) begin
       if ($isunknown({port_req_ready, port_rsp_valid, chan_req_valid, chan_rsp_ready})) begin
         fail("unknown value on a control output");
       end
     end
 
+    // synchronized reset, no later than the second edge after the fall, the third behind a late first stage
+    if (xbar_level == 1'b0 && xbar_edges == 1) begin
+      early_seen = 0;
+      early_missed = 0;
+      logic_reset_seen = 0;
+    end
+    if (xbar_level == 1'b0 && !early_seen && !early_missed) begin
+      if (dut.u_clocking.rst_early === 1'b1) begin
+        early_seen = 1;
+        if (xbar_edges > 2) begin
+          reset_edges_late++;
+        end
+      end else if (xbar_edges >= 2 + SYNC_MARGIN) begin
+        fail($sformatf("synchronized reset rst_early low %0d edges after xbar_rst_n fell", xbar_edges));
+        early_missed = 1;
+      end
+    end
+
+    // no beat taken at an edge at which the logic behind the readies takes its reset
+    if (dut.rst === 1'b1) begin
+      logic_reset_edges++;
+      if (!logic_reset_seen) begin
+        logic_reset_seen = 1;
+        reset_edges_checked++;
+      end
+      if (port_req_ready !== 8'h00 || chan_rsp_ready !== 8'h00) begin
+        fail($sformatf("%0d edges after xbar_rst_n %s: rst high with port_req_ready %h chan_rsp_ready %h, so the next edge takes beats into logic that it resets",
+                       xbar_edges, either(xbar_level, "rose", "fell"), port_req_ready, chan_rsp_ready));
+      end
+    end
+
     // a data beat of an accepted write needs no room, so it is never refused
-    if (xbar_rst_n && !xbar_models_reset && !xbar_held()) begin
+    if (xbar_rst_n && !xbar_models_reset && !readies_held()) begin
       for (int p = 0; p < PORTS; p++) begin
         if (port_beat[p] > 0 && port_req_ready[p] !== 1'b1) begin
           fail($sformatf("port %0d: port_req_ready low while data beat %0d of a write is due", p, port_beat[p]));
@@ -979,7 +1118,7 @@ module wolin_mxb_tb;
 
     // an empty response ingress takes a beat from the first edge out of reset,
     // whether or not its controller has returned a credit yet
-    if (xbar_rst_n && xbar_level == 1'b1 && xbar_edges >= 3) begin
+    if (xbar_rst_n && xbar_level == 1'b1 && xbar_edges >= 3 + SYNC_MARGIN) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (!chan_rsp_taken[c] && chan_rsp_ready[c] !== 1'b1) begin
           fail($sformatf("channel %0d: chan_rsp_ready is %b at edge %0d after xbar_rst_n rose, with no response taken since",
@@ -1151,7 +1290,7 @@ module wolin_mxb_tb;
       ring_expect_valid = 0;
       ring_in_valid = 1'b0;
       ring_in_data = $urandom();
-      if (ring_garbage && ring_level == 1'b0 && ring_edges >= 3) begin
+      if (ring_garbage && ring_level == 1'b0 && ring_edges >= 3 + SYNC_MARGIN) begin
         ring_in_valid = $urandom_range(1);
       end
     end else begin
@@ -1254,9 +1393,10 @@ module wolin_mxb_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("port_req_ready is %h %0d cycles after reset", sampled_req_ready, limit));
-        break;
+        return;
       end
     end
+    check_ready_bound("crossbar reset");
   endtask
 
   task automatic start_up();
@@ -1597,6 +1737,7 @@ module wolin_mxb_tb;
   endtask
 
   task automatic run_reset_xbar();
+    longint earliest_before;
     start_up();
     pick_pools();
     set_config(3'd4, 8'h96, 1);
@@ -1610,9 +1751,18 @@ module wolin_mxb_tb;
         ring_write(ADDR_HASH_MASK, 8'h18);
         wait_cycles(100);
       end
+      // two channels return their first credit at the fifth edge after the rise, the earliest allowed, and
+      // the credit probe then finds the whole allowance counted
       delay_first_credits(40);
+      chan_credit_delay[round % CHANNELS] = 0;
+      chan_credit_delay[(round + 3) % CHANNELS] = 0;
+      earliest_before = credits_at_earliest;
       pulse_xbar_reset(round == 0 || round == 2 ? 4 : $urandom_range(4, 12));
       wait_ready(400);
+      if (credits_at_earliest - earliest_before < 2) begin
+        fail($sformatf("%0d credits sent at the fifth edge after xbar_rst_n rose, expected at least 2",
+                       credits_at_earliest - earliest_before));
+      end
       wait_cycles(200);
       $display("reset_xbar: reset %0d, first header taken %0d cycles after xbar_rst_n rose", round,
                first_accept_after_reset - xbar_release_cycle);
@@ -1807,6 +1957,140 @@ module wolin_mxb_tb;
     final_checks();
   endtask
 
+  // resets with beats offered at the reset edge
+  task automatic run_reset_edge();
+    int resets;
+    int length;
+    real offset;
+    longint checked_before;
+    longint late_before;
+    longint edges_before;
+    resets = 60;
+    void'($value$plusargs("resets=%d", resets));
+    start_up();
+    pick_pools();
+    checked_before = reset_edges_checked;
+    late_before = reset_edges_late;
+    edges_before = logic_reset_edges;
+    for (int round = 0; round < resets; round++) begin
+      if (round % 4 == 3) begin
+        set_all_generators(GEN_MIXED);
+        wait_cycles($urandom_range(20, 120));
+      end else begin
+        drain(4000);
+        for (int waited = 0; waited < 400; waited++) begin
+          if (sampled_req_ready === 8'hff && sampled_chan_ready === 8'hff && credits_all_back()) begin
+            break;
+          end
+          wait_cycles(1);
+        end
+        if (!(sampled_req_ready === 8'hff && sampled_chan_ready === 8'hff && credits_all_back())) begin
+          fail($sformatf("block not idle before reset %0d: port_req_ready %h chan_rsp_ready %h", round,
+                         sampled_req_ready, sampled_chan_ready));
+        end
+      end
+
+      @(posedge xbar_clk);
+      do begin
+        offset = $urandom_range(20, int'(xbar_period_ns * 1000.0) - 20) / 1000.0;
+      end while (offset > xbar_period_ns / 2.0 - 0.02 && offset < xbar_period_ns / 2.0 + 0.02);
+      length = round % 3 == 0 ? 4 : $urandom_range(4, 8);
+      #(offset);
+      offer_at_reset = 1;
+      xbar_rst_n = 1'b0;
+      if (verbose) begin
+        $display("cycle %0d: reset %0d, xbar_rst_n low for %0d cycles", cycle, round, length);
+      end
+      #(length * xbar_period_ns);
+      xbar_rst_n = 1'b1;
+      offer_at_reset = 0;
+      while (xbar_models_reset) begin
+        wait_cycles(1);
+      end
+      set_all_generators(GEN_OFF);
+      delay_first_credits(8);
+      wait_ready(600);
+    end
+    drain(4000);
+    final_checks();
+    $display("reset_edge: %0d resets, %0d with edges at rst high checked (%0d edges), %0d with rst_early an edge late, %0d cycles with beats offered",
+             resets, reset_edges_checked - checked_before, logic_reset_edges - edges_before, reset_edges_late - late_before,
+             reset_offers);
+    if (reset_edges_checked - checked_before != resets) begin
+      fail($sformatf("%0d of %0d resets had their reset edges checked", reset_edges_checked - checked_before, resets));
+    end
+    if (reset_offers < 2 * resets) begin
+      fail($sformatf("beats offered in %0d cycles before reset edges, expected %0d", reset_offers, 2 * resets));
+    end
+  endtask
+
+  function automatic bit credits_all_back();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (chan_credits_held[c] != CREDIT_ALLOWANCE || chan_buffer[c].size() != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // ring node state that acknowledges a load before its reset takes effect
+  task automatic force_ring_start();
+    dut.u_ring.load_ack = 1'b0;
+    dut.u_ring.change_pending = 1'b0;
+    dut.u_ring.u_load_req_sync.sync_stage1 = 1'b1;
+    dut.u_ring.u_load_req_sync.sync_stage2 = 1'b0;
+    dut.u_ring.u_reset_sync.sync_stage1 = 1'b0;
+    dut.u_ring.u_reset_sync.sync_stage2 = 1'b0;
+    dut.u_ring.hash_shift = 3'd5;
+    dut.u_ring.hash_mask = 8'ha5;
+  endtask
+
+  // both resets from power-up, headers from the start
+  task automatic run_power_up();
+    int cycles;
+    logic [7:0] value;
+    cycles = 1200;
+    void'($value$plusargs("cycles=%d", cycles));
+    if ($test$plusargs("ring_start_forced")) begin
+      force_ring_start();
+    end
+    pick_pools();
+    set_all_generators(GEN_READS);
+    for (int p = 1; p < PORTS; p += 2) begin
+      gen_mode[p] = GEN_MIXED;
+    end
+    fork
+      begin
+        repeat (4) @(negedge xbar_clk);
+        xbar_rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    for (int waited = 0; waited < 600 && first_accept_after_reset < 0; waited++) begin
+      wait_cycles(1);
+    end
+    if (first_accept_after_reset < 0) begin
+      fail("no header taken 600 cycles after both resets");
+    end
+    check_ready_bound("power-up");
+    $display("power_up: first header taken %0d cycles after xbar_rst_n rose", first_accept_after_reset - xbar_release_cycle);
+    wait_cycles(cycles);
+    drain(4000);
+    check_applied();
+    ring_read(ADDR_HASH_SHIFT, value);
+    ring_read(ADDR_HASH_MASK, value);
+    final_checks();
+    if (tracker.newest() != hash_cfg_t'(0)) begin
+      fail("a configuration other than the reset values was requested");
+    end
+    if (headers_accepted < 100) begin
+      fail($sformatf("only %0d headers accepted", headers_accepted));
+    end
+  endtask
+
   function automatic int outstanding_of(bit selected[PORTS]);
     int total;
     total = 0;
@@ -1976,12 +2260,15 @@ module wolin_mxb_tb;
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "reset_sweep": run_reset_sweep();
+      "reset_edge": run_reset_edge();
+      "power_up": run_power_up();
       "hotspot": run_hotspot();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
     $display("%s: %0d cycles, %0d headers accepted, %0d reads completed", test_name, cycle, headers_accepted,
              reads_completed);
+    $display("%s: port_req_ready rose at most %0.1f cycles after the later reset pin", test_name, ready_worst_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

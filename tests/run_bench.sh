@@ -2,8 +2,19 @@
 set -u
 binary=$1
 out=$2
+list=${3:-}
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-mapfile -t runs < <(python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]')
+
+# runs from design.json or a list
+if [ -n "$list" ]; then
+  mapfile -t runs < "$list"
+else
+  mapfile -t runs < <(python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]')
+fi
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "no runs"
+  exit 1
+fi
 
 mkdir -p "$out/logs"
 failed=0

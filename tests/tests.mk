@@ -20,3 +20,18 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 depth:
 	tests/depth.sh $(BUILD)/depth
+
+# bench with late synchronizers
+LATE_SYNC_DIR := $(BUILD)/bench_late_sync
+LATE_SYNC_RTL := $(filter-out rtl/mxb_sync2.sv,$(BENCH_RTL)) tb/mxb_sync2_late.sv
+
+.PHONY: bench-late-sync
+
+$(LATE_SYNC_DIR)/obj/V$(BENCH_TOP): $(LATE_SYNC_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	@mkdir -p $(LATE_SYNC_DIR)
+	$(VERILATOR) $(BENCH_FLAGS) -DMXB_LATE_SYNC -Mdir $(LATE_SYNC_DIR)/obj $(LATE_SYNC_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) \
+		> $(LATE_SYNC_DIR)/build.log 2>&1 || { tail -40 $(LATE_SYNC_DIR)/build.log; exit 1; }
+
+bench-late-sync: $(LATE_SYNC_DIR)/obj/V$(BENCH_TOP)
+	tests/late_sync_runs.sh > $(LATE_SYNC_DIR)/runs.txt
+	tests/run_bench.sh $< $(LATE_SYNC_DIR) $(LATE_SYNC_DIR)/runs.txt
