@@ -89,10 +89,12 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
      - High
      - The synchronized reset holds every gate open during reset and for the
        cycle after.
-     - Four-state runs of the RTL and the synthesized netlist after reset
-       (``make fourstate``, in CI). ``test=reset_both``, from a random start
-       state with both resets at minimum length. ``test=reset_xbar``, with
-       resets of 4 cycles in traffic.
+     - Four-state runs of the RTL and the synthesized netlist (``make
+       fourstate``, in CI), with both resets at their minimum lengths,
+       together from power-up and then each alone, at 16 ``ring_clk``
+       phases. ``test=reset_both``, from a random start state with both
+       resets at minimum length. ``test=reset_xbar``, with resets of 4
+       cycles in traffic.
    * - R6
      - A hash change requested while a write is part-way in drops
        ``port_req_ready`` on every port. The write's data beats cannot enter,
@@ -120,11 +122,13 @@ run passes on commit ea3c9f5. A check that has not run yet is marked planned.
        in the cycles while the reset synchronizer still holds the logic in
        reset is lost, and the allowance falls from 15 to 13 for good.
      - High
-     - The first credit pulse and the first ring byte come no sooner than the
-       fourth edge of their clock after their reset rises.
+     - The first credit pulse comes no sooner than the fifth edge of
+       ``xbar_clk`` after ``xbar_rst_n`` rises, and the first ring byte no
+       sooner than the fourth edge of ``ring_clk`` after ``ring_rst_n``
+       rises.
      - Every bench run, whose channel controllers send the first credit
-       pulse and whose ring master sends the first byte at exactly the
-       fourth edge. ``test=reset_xbar`` probes the credits after each
+       pulse at exactly the fifth edge and whose ring master sends the first
+       byte at exactly the fourth edge. ``test=reset_xbar`` probes the credits after each
        reset, and ``test=reset_ring`` reads a register at the first allowed
        edge.
    * - R9

@@ -124,16 +124,20 @@ specification, section Resets.
 The credit and ring links have no ready, so the block cannot refuse a transfer
 that comes while its synchronized reset is still high. After ``xbar_rst_n``
 rises, each controller returns its whole allowance (at most 15) as credit
-pulses, and its first pulse must come no sooner than the fourth rising edge of
+pulses, and its first pulse must come no sooner than the fifth rising edge of
 ``xbar_clk``. After ``ring_rst_n`` rises, the ring master must send its first
 byte no sooner than the fourth rising edge of ``ring_clk``, and that byte
-starts a frame. The synchronized reset ends at the second edge, or at the
-third when the first samples the pin as it rises, so the fourth leaves a cycle
-to spare. Earlier pulses or bytes may be lost.
+starts a frame. The crossbar's logic leaves its reset at the third edge, or at
+the fourth when the first samples the pin as it rises, and the ring node at the
+second or the third, so the fifth and the fourth leave a cycle to spare.
+Earlier pulses or bytes may be lost.
 
 After its reset the block loads its configuration from the ring registers
-before it raises ``port_req_ready``, and it waits for this while the ring is in
-reset. The two resets therefore need no particular order of release.
+before it raises ``port_req_ready``. It starts no load while ``ring_rst_n`` is
+low, and waits while the ring is in reset. The ring node holds no defined state
+from power-up until its first reset, so at power-up ``ring_rst_n`` must fall no
+later than ``xbar_rst_n`` rises. After that the two resets may be asserted and
+released in any order, alone or together.
 
 Power
 -----

@@ -128,7 +128,7 @@ Ports
      - in
      - [7:0]
      - ``xbar_clk``
-     - Beat index of a read response (0 or 1)
+     - Beat index of a read response (0 or 1), ignored on a write acknowledge
    * - ``chan_rsp_write``
      - in
      - [7:0]
@@ -208,7 +208,8 @@ A data beat carries 16 bytes of the line. Data beat ``k`` (0 to 3) holds bytes
 channel unchanged, behind their header and in order.
 
 ``port_req_ready`` comes from a register and does not depend on
-``port_req_valid`` in the same cycle. While a write's data beats are still due,
+``port_req_valid`` in the same cycle. A beat that has not been taken may be
+changed or withdrawn. While a write's data beats are still due,
 ``port_req_ready`` is high whenever the port can take the next data beat, even
 if new headers are refused.
 
@@ -219,7 +220,7 @@ The crossbar sends a beat on ``chan_req_valid`` only while it holds a credit
 for that channel. It starts from reset with no credits. Each cycle with
 ``chan_req_credit`` high returns one credit. After ``xbar_rst_n`` rises the
 controller returns its whole allowance (at most 15) as pulses. Its first pulse
-must come no sooner than the fourth rising edge of ``xbar_clk`` after
+must come no sooner than the fifth rising edge of ``xbar_clk`` after
 ``xbar_rst_n`` rises, and pulses earlier than that may be lost.
 
 The beats of one write arrive on its channel in order, the header first, with
@@ -234,7 +235,8 @@ to 31 and beat 1 bytes 32 to 63, byte ``i`` of a beat in bits ``8i+7:8i``. A
 write returns one acknowledge beat with ``write`` high and its data unused. On
 the channel side the controller copies ``src_port`` and ``tag`` from the header
 into ``chan_rsp_port`` and ``chan_rsp_tag``, and may return responses and the
-two beats of a read in any order. ``chan_rsp_ready`` comes from a register.
+two beats of a read in any order. ``chan_rsp_ready`` comes from a register. A
+beat on ``chan_rsp_valid`` that has not been taken may be changed or withdrawn.
 
 A port has at most 128 requests outstanding. A request is outstanding from the
 cycle its header is accepted until its last response beat is taken on the port,
@@ -330,12 +332,12 @@ first byte no sooner than the fourth rising edge of ``ring_clk`` after
      - ``APPLIED_SHIFT``
      - read
      - 0x00
-     - ``HASH_SHIFT`` as last taken by the crossbar
+     - ``HASH_SHIFT`` as last taken by the crossbar, 0x00 from a ring reset
    * - 0x05
      - ``APPLIED_MASK``
      - read
      - 0x00
-     - ``HASH_MASK`` as last taken by the crossbar
+     - ``HASH_MASK`` as last taken by the crossbar, 0x00 from a ring reset
 
 Other addresses read as 0 and ignore writes. Writing ``HASH_SHIFT`` or
 ``HASH_MASK`` changes nothing in the crossbar until a change is requested.
@@ -343,34 +345,50 @@ Other addresses read as 0 and ignore writes. Writing ``HASH_SHIFT`` or
 Configuration change
 --------------------
 
-A change is pending from a write of ``CONTROL`` bit 0, and from the end of a
-ring reset. New headers are refused from at most 16 ``xbar_clk`` cycles after
-the last byte of the ``CONTROL`` frame is on ``ring_in``, and a header accepted
-before then uses the old configuration. While the change is pending the
+A change is pending from a write of ``CONTROL`` bit 0, and from the third
+rising edge of ``ring_clk`` after ``ring_rst_n`` falls. New headers are refused
+from at most 16 ``xbar_clk`` cycles after the ``ring_clk`` edge that samples
+the last byte of the ``CONTROL`` frame, or after that third edge, and a header
+accepted before then uses the old configuration. While the change is pending the
 crossbar accepts no new header on any port, but still takes the data beats of a write whose header it has accepted.
 It takes the values of ``HASH_SHIFT`` and ``HASH_MASK`` once no write is part
 way through any port's ingress and every tag of every port is free, that is,
 every accepted request has been answered in full on its port. The change is
 then no longer pending, ``APPLIED_SHIFT`` and ``APPLIED_MASK`` hold the values
 taken, and headers are accepted again. A change therefore waits for the
-slowest outstanding response of every port.
+slowest outstanding response of every port. Headers are accepted again within
+20 ``xbar_clk`` cycles and 8 ``ring_clk`` cycles after new headers are refused
+and every tag is free.
 
 Resets
 ------
 
 ``xbar_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-synchronously inside the block. A domain is in reset from the second rising
-edge of its clock after its reset pin falls until the second rising edge after
-it rises. Its registered outputs follow one edge later: ``port_req_ready``,
-``port_rsp_valid``, ``chan_req_valid`` and ``chan_rsp_ready`` are low from the
-third rising edge of ``xbar_clk`` after ``xbar_rst_n`` falls until the third
-after it rises, and all requests, responses, tags and credits are discarded. After the crossbar reset
-the crossbar loads the configuration from the ring registers before it raises
-``port_req_ready``, and waits for that while the ring is in reset. While the
-ring is in reset, ``ring_out_valid`` is low and ring bytes are ignored. A ring
-reset alone returns the registers to their reset values and requests a change,
-so that traffic runs on the old configuration until the crossbar applies the
-reset values as above.
+synchronously inside the block. The ring domain is in reset from the second
+rising edge of ``ring_clk`` after ``ring_rst_n`` falls until the second rising
+edge after it rises. The crossbar's synchronized reset rises at the second
+rising edge of ``xbar_clk`` after ``xbar_rst_n`` falls and falls at the second
+after it rises. It clears the ready registers at the edges that follow, and the
+rest of the crossbar's logic takes its reset one edge after them, so that no
+beat is taken at an edge at which the logic behind it takes its reset.
+``port_req_ready`` and ``chan_rsp_ready`` are therefore low from the third
+rising edge after ``xbar_rst_n`` falls until at least the third after it rises,
+and ``port_rsp_valid`` and ``chan_req_valid`` from the fourth until at least
+the fourth. All requests, responses, tags and credits are discarded.
+
+After the crossbar reset the crossbar loads the configuration from the ring
+registers before it raises ``port_req_ready``. It starts no load while
+``ring_rst_n`` is low, and waits while the ring is in reset. ``port_req_ready``
+rises within 26 ``xbar_clk`` cycles and 12 ``ring_clk`` cycles after the later
+of the two reset pins rises. While the ring is in reset, ``ring_out_valid`` is
+low and ring bytes are ignored. A ring reset alone returns the registers to
+their reset values and requests a change, so that traffic runs on the old
+configuration until the crossbar applies the reset values as above.
+
+The ring node holds no defined state from power-up until its first reset, so
+at power-up ``ring_rst_n`` must fall no later than ``xbar_rst_n`` rises. After
+that the two resets may be asserted and released in any order, alone or
+together.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -398,10 +416,9 @@ the regional clock gates active and no other traffic in the way.
    * - A request beat, header or write data, from its acceptance on the port to
        ``chan_req_valid`` with that beat, the channel holding a credit
      - 9 cycles
-   * - A response beat from its acceptance on the channel, or from the cycle in
-       which the last response beat of every earlier request of its port has
-       been accepted on its channel if that is later, to ``port_rsp_valid`` with
-       that beat, ``port_rsp_ready`` high
+   * - A response beat, from its acceptance on the channel or, if later, from
+       the cycle in which the port takes the response beat before it, to
+       ``port_rsp_valid`` with that beat, ``port_rsp_ready`` high
      - 8 cycles
 
 Where requests meet

@@ -378,9 +378,11 @@ capture or change state. A region runs in the cycle a beat reaches it,
 including beats that come from another region.
 
 A region's enable is the OR of registered busy terms, of raw inputs where the
-budget allows, and of the synchronized reset ``rst`` and its one-cycle delayed
-copy. The reset terms keep every gate open during reset and for the cycle
-after it, so that the synchronous reset reaches every flop. A registered term
+budget allows, and of the reset terms: ``rst`` and ``rst`` delayed by one
+cycle, and in a pair also ``rst_early``, which clears ``chan_rsp_ready`` one
+edge before ``rst`` (section Resets). The reset terms keep
+every gate open during reset and for the cycle after it, so that the
+synchronous reset reaches every flop. A registered term
 keeps its gate open until the edge that clears it, since a flop behind a
 closed gate cannot clear itself.
 
@@ -402,7 +404,8 @@ closed gate cannot clear itself.
        output register high, a registered credit pulse high, a response
        ingress not empty), an allocator issue towards channel ``2q`` or
        ``2q+1`` in this or the two previous cycles, raw ``chan_rsp_valid``
-       and ``chan_req_credit`` of both channels, ``rst``, ``rst`` delayed
+       and ``chan_req_credit`` of both channels, ``rst_early``, ``rst``,
+       ``rst`` delayed
 
 The registered credit pulses and the output valid registers are in the pair
 enable because a credit pulse registered in the last active cycle would
@@ -623,6 +626,9 @@ meet through a four-phase handshake.
    * - ``change_pending``
      - Ring to crossbar
      - Two-stage synchronizer
+   * - ``ring_rst_n``
+     - Pin to crossbar
+     - Two-stage synchronizer
    * - ``xfer_shift``, ``xfer_mask``
      - Ring to crossbar
      - Held stable while ``load_ack`` is high, captured only when the
@@ -637,7 +643,8 @@ A load runs after the crossbar's reset and whenever the synchronized
    every port has reported idle for one cycle. A port is idle when no beat is
    in its ingress or transport stage, no write is part-way through its
    ingress and none of its tags is outstanding.
-#. The unit waits for ``load_ack`` low and raises ``load_req``.
+#. The unit waits until it sees ``ring_rst_n`` high, then for ``load_ack``
+   low, and raises ``load_req``.
 #. The ring node, seeing ``load_req`` high and ``load_ack`` low, copies
    ``HASH_SHIFT`` and ``HASH_MASK`` to ``xfer_shift``, ``xfer_mask`` and the
    applied registers, raises ``load_ack`` and clears the pending bit, which
@@ -645,11 +652,31 @@ A load runs after the crossbar's reset and whenever the synchronized
 #. The unit, seeing ``load_ack`` high, captures ``xfer_shift`` and
    ``xfer_mask`` and lowers ``load_req``.
 #. The ring node, seeing ``load_req`` low, lowers ``load_ack``.
-#. The unit, seeing ``load_ack`` low, clears the header block unless a change
-   is pending again.
+#. The unit, seeing ``load_ack`` low, waits three cycles and then clears the
+   header block unless a change is pending again.
 
 Each side acts only on the level of the other, so a handshake cut short by
-either reset restarts from its first step.
+either reset restarts from its first step. A ring reset lowers ``load_ack``
+and raises ``change_pending`` at one ``ring_clk`` edge. Each crossing is bounded
+to one ``xbar_clk`` period and a first stage may resolve a cycle late, so the
+two synchronizers can deliver the pair up to three cycles apart. The unit
+therefore reads ``change_pending`` three cycles after it has seen ``load_ack``
+low, and its decision does not depend on their order of arrival.
+
+From the cycle in which new headers are refused and every tag is free, a load
+takes at most 20 ``xbar_clk`` cycles and 8 ``ring_clk`` cycles until
+``port_req_ready`` rises again. Four cycles pass from the last tag's release to
+``load_req`` (the port's idle register, the unit's idle register and two
+states). Each crossing into the ring takes at most 4 ``ring_clk`` cycles and
+each crossing back at most 4 ``xbar_clk`` cycles, each with one period of wire
+on top. The wait above and the ingress ready register add 4. After a crossbar
+reset six more cycles pass before ``load_req``, for the release of
+``rst_early`` and ``rst`` and the three cycles of header block. A crossbar
+reset that cuts a handshake which the ring node has already acknowledged
+leaves ``load_ack`` high, and the unit waits for the ring node to lower it, at
+most 4 ``ring_clk`` cycles more. So ``port_req_ready`` rises within 26
+``xbar_clk`` cycles and 12 ``ring_clk`` cycles of the later reset pin's
+rise.
 
 Assertions
 ~~~~~~~~~~
@@ -736,7 +763,10 @@ back takes the same 8 cycles.
 
 The bench checks every beat of its latency run against the limits. It counts
 a response beat from the later of its own arrival and the arrivals of all
-earlier beats of its port.
+earlier beats of its port. The Wolin-MXB interface, section Latency, counts it
+from the later of its own arrival and the cycle in which the port takes the
+beat before it. That reference is never earlier than the bench's, so a beat
+within the bench's limit is within the interface's.
 
 .. table:: Latency measured by the bench run ``test=latency`` (seed 14) on commit ea3c9f5, 216 beats
 
@@ -751,9 +781,8 @@ The response figure is one cycle above the budget, for reads whose two beats
 reach their channel on consecutive cycles. If beat 0 comes first, the lane
 writes beat 1 into the bank that the drain reads for beat 0, and the read
 waits a cycle. If beat 1 comes first, it leaves a cycle after beat 0, which is
-6 cycles after beat 0 arrived and 7 after its own arrival. The Wolin-MXB
-interface, section Latency, counts such a beat from its own arrival, so the
-latency run has beats at 7 cycles by that count, still within the limit.
+6 cycles after beat 0 arrived, and the interface counts it from the cycle in
+which the port takes beat 0.
 
 Throughput
 ----------
@@ -763,6 +792,12 @@ cycles, which is one read every three ``xbar_clk`` cycles. The eight channels
 together therefore peak at 8/3 = 2.67 reads per cycle, and the target of 2.4
 reads per cycle is 90% of that peak. Spread uniformly, it asks each port and
 each channel for 0.3 request beats and 0.6 response beats per cycle.
+
+The target holds with each controller keeping an allowance of 15 beats,
+returning a request's credits as it starts that request, starting one request
+every three cycles and offering its response beats from then on, and with
+every ``port_rsp_ready`` high. The bench's controllers behave so, and pick each
+beat at random among the first four that they hold ready.
 
 .. list-table:: Throughput budget
    :header-rows: 1
@@ -861,9 +896,13 @@ Resets
 
 ``xbar_rst_n`` and ``ring_rst_n`` are asserted asynchronously at the pins and
 reach the logic through two-stage synchronizers as synchronous resets,
-because ASAP7 has no scan flop with an asynchronous reset. The synchronized
-crossbar reset ``rst`` is made in ``u_clocking`` and the ring reset inside
-``u_ring``. Every flop that holds control state is reset. Wide data flops
+because ASAP7 has no scan flop with an asynchronous reset. The crossbar's
+synchronizer in ``u_clocking`` gives ``rst_early``, which clears the ready
+registers of ``port_req_ready`` and ``chan_rsp_ready``. A register after it
+gives ``rst``, which resets the rest of the crossbar one edge later. A ready
+pin is thus low at the first edge at which the logic behind it takes its
+reset, so no beat is taken into logic that is being reset. The ring reset
+is made inside ``u_ring``. Every flop that holds control state is reset. Wide data flops
 qualified by a valid bit are not, and neither are the macros or the
 synchronizer flops.
 
@@ -881,27 +920,41 @@ synchronizer flops.
    4               4               Minimum low time
    ==============  ==============  ==========================================================
 
-The length covers the whole sequence from the falling pin to the edge at which
-every flop of the domain has taken its reset value, so that the domain is
-reset before the pin is released. The pipelines need no more, since every
-control flop is cleared at that one edge. The configuration handshake needs no
-longer reset either. After its reset the crossbar holds ``load_req`` low until
-it sees ``load_ack`` low, and the ring node lowers ``load_ack`` whenever it
-sees ``load_req`` low, so a handshake cut by either reset ends and restarts by
-itself at any phase of the other clock. The synchronizers of the crossings
-are not reset and carry the present level of their source within two cycles.
+The length gives at least one edge of synchronized reset, with every gate
+open, whichever way the sampling edges nearest the pin's fall and rise
+resolve. The pipelines need no more, since every control flop is cleared at
+that one edge. The register that makes ``rst`` delays both of its edges alike
+and adds nothing to the length.
 
-``rst`` falls at the second rising edge after the pin rises, or at the third
-when the first edge samples the pin as it rises, and the gates stay open for
-the cycle after. A credit pulse or ring byte sent from the
-fourth rising edge after its reset rises, as the Wolin-MXB interface requires,
-therefore meets logic out of reset.
+The configuration handshake needs no longer reset either. The ring node's
+outputs mean nothing until its reset takes effect at the third ``ring_clk``
+edge after ``ring_rst_n`` falls, and a crossbar reset of minimum length ends
+well before that edge when both pins fall together. The crossbar therefore
+starts no load while it sees ``ring_rst_n`` low through its own synchronizer.
+Held for its minimum, ``ring_rst_n`` rises at least one ``ring_clk`` cycle
+(4.8 ``xbar_clk`` cycles) after the ring node has taken its reset, which is
+more than the three cycles by which the ``load_ack`` synchronizer may trail
+that of the pin, so the first load after both resets meets a reset ring node
+at any phase of the two clocks. After its reset the crossbar holds
+``load_req`` low until it sees ``load_ack`` low, and the ring node lowers
+``load_ack`` whenever it sees ``load_req`` low, so a handshake cut by either
+reset ends and restarts by itself. The synchronizers of the crossings are not
+reset and carry the present level of their source within four cycles.
+
+``rst_early`` and the ring reset fall at the second rising edge after the pin
+rises, or at the third when the first edge samples the pin as it rises, and
+``rst`` falls one edge later. The gates stay open for the cycle after. A credit
+pulse from the fifth rising edge after ``xbar_rst_n`` rises, or a ring byte
+from the fourth after ``ring_rst_n`` rises, as the Wolin-MXB interface
+requires, therefore meets logic out of reset.
 
 A crossbar reset alone discards every request, response, tag and credit.
 Because ``xbar_rst_n`` is shared with the L2 slices and controllers, the
 controllers return their allowance afresh. The crossbar then loads the
-configuration from the ring registers, waiting while the ring is in reset,
-before it raises ``port_req_ready``. A ring reset alone returns the registers
+configuration from the ring registers, waiting while ``ring_rst_n`` is low or
+the ring is in reset, before it raises ``port_req_ready``. Until its first
+reset the ring node holds power-up state, so at power-up ``ring_rst_n`` must
+fall no later than ``xbar_rst_n`` rises. A ring reset alone returns the registers
 to their reset values and sets the change pending bit. Traffic runs on the old
 configuration until the crossbar applies the reset values as it applies any
 change.

@@ -5,6 +5,7 @@ module mxb_channel_pair #(
   input  logic              clk_free,
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_early,
   input  logic [1:0]        xbar_valid,
   input  logic [1:0][2:0]   xbar_port,
   input  logic [7:0][127:0] beat_data,
@@ -67,6 +68,7 @@ module mxb_channel_pair #(
     ) u_response (
       .clk            (clk),
       .rst            (rst),
+      .rst_early      (rst_early),
       .chan_rsp_valid (chan_rsp_valid[k]),
       .chan_rsp_ready (chan_rsp_ready[k]),
       .chan_rsp_data  (chan_rsp_data[k]),

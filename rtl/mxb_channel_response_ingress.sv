@@ -3,6 +3,7 @@ module mxb_channel_response_ingress #(
 ) (
   input  logic            clk,
   input  logic            rst,
+  input  logic            rst_early,
   input  logic            chan_rsp_valid,
   output logic            chan_rsp_ready,
   input  logic [255:0]    chan_rsp_data,
@@ -71,6 +72,15 @@ module mxb_channel_response_ingress #(
     end
   end
 
+  // ready
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      chan_rsp_ready <= 1'b0;
+    end else begin
+      chan_rsp_ready <= ~(head_valid_next & spare_valid_next);
+    end
+  end
+
   // two entries: head and spare
   // the lane of each entry is kept one-hot by port and tag parity, zero while the entry is empty, so that
   // every response lane reads its request as one registered bit
@@ -80,11 +90,9 @@ module mxb_channel_response_ingress #(
       spare_valid <= 1'b0;
       head_lane <= '0;
       spare_lane <= '0;
-      chan_rsp_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      chan_rsp_ready <= ~(head_valid_next & spare_valid_next);
       if (pop && spare_valid) begin
         head_lane <= spare_lane;
       end else if ((pop || !head_valid) && push) begin

@@ -9,6 +9,7 @@ module mxb_clocking (
   input  logic [3:0]     alloc_pair_busy,
   input  logic [7:0]     chan_rsp_valid,
   input  logic [7:0]     chan_req_credit,
+  output logic           rst_early,
   output logic           rst,
   output logic [7:0]     port_clk,
   output logic [3:0]     pair_clk,
@@ -20,14 +21,17 @@ module mxb_clocking (
   logic [7:0] response_waiting;
 
   // reset synchronizer, active high out
+  // rst_early clears the ready registers, and the rest of the logic takes its reset from rst one edge later,
+  // so that no ready pin is high at an edge at which the logic behind it resets
   mxb_sync2 u_reset_sync (
     .clk (clk),
     .d   (~rst_n_pin),
-    .q   (rst)
+    .q   (rst_early)
   );
 
   // one more open cycle after release so every gated flop sees the reset
   always_ff @(posedge clk) begin
+    rst <= rst_early;
     rst_d1 <= rst;
   end
 
@@ -38,7 +42,7 @@ module mxb_clocking (
       port_enable[p] = port_busy[p] | alloc_port_busy[p] | response_waiting[p] | rst | rst_d1;
     end
     for (int q = 0; q < 4; q++) begin
-      pair_enable[q] = pair_busy[q] | alloc_pair_busy[q] | |chan_rsp_valid[2*q+:2] | |chan_req_credit[2*q+:2] | rst | rst_d1;
+      pair_enable[q] = pair_busy[q] | alloc_pair_busy[q] | |chan_rsp_valid[2*q+:2] | |chan_req_credit[2*q+:2] | rst_early | rst | rst_d1;
     end
   end
 

@@ -4,6 +4,7 @@ module mxb_port_ingress #(
   input  logic         clk_free,
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
   input  logic         port_req_valid,
   output logic         port_req_ready,
   input  logic [127:0] port_req_data,
@@ -82,9 +83,9 @@ module mxb_port_ingress #(
   assign room_accept = pending_header ? room_three : room_two;
 
   // ready after no beat, after a read header or data beat, and after a write header
-  assign ready_hold = !rst && (write_due || (!hdr_block && room_idle));
-  assign ready_taken = !rst && (write_due ? due_beats > 3'd1 || (!hdr_block && room_idle) : !hdr_block && room_accept);
-  assign ready_write = !rst && (write_due ? ready_taken : 1'b1);
+  assign ready_hold = !rst_early && (write_due || (!hdr_block && room_idle));
+  assign ready_taken = !rst_early && (write_due ? due_beats > 3'd1 || (!hdr_block && room_idle) : !hdr_block && room_accept);
+  assign ready_write = !rst_early && (write_due ? ready_taken : 1'b1);
   assign ready_beat = port_req_data[HDR_WRITE_BIT] ? ready_write : ready_taken;
   assign ready_next = accept ? ready_beat : ready_hold;
 

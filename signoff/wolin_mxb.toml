@@ -37,7 +37,7 @@ lib = "build/views/fakeram7_64x256.lib"
 [[crossing]]
 scheme = "reset"
 from = ["xbar_rst_n", "ring_rst_n"]
-reason = "asserted asynchronously at the pins and released through a two-stage synchronizer in each domain"
+reason = "asserted asynchronously at the pins and released through a two-stage synchronizer in each domain; ring_rst_n also enters a synchronizer of the crossbar domain, which holds the configuration load while it is low"
 
 # configuration handshake
 [[crossing]]
