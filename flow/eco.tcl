@@ -50,6 +50,54 @@ set guard 3.0
 set removed {}
 set touched {}
 global_route -start_incremental
+
+# later clocks for input registers
+# An input path misses where its register's leaf is early against the budgets' reference, the mean arrival at
+# the port registers: port 2's tags_freed registers were clocked 61 ps before it and missed setup by up to
+# 16.1 ps on extracted wires (r21). With ECO_INPUT_CLOCK_DELAY set, each register that an input port reaches
+# with less than ECO_INPUT_CLOCK_SLACK ps of setup at SS gets its clock through one such buffer on its leaf
+# net, if its own paths keep ECO_INPUT_CLOCK_ROOM ps of setup at SS and its inputs as much of hold at FF.
+set delayed 0
+if {$::env(ECO_INPUT_CLOCK_DELAY) ne ""} {
+  if {$::env(ECO_INPUT_CLOCK_DELAY) ni $::env(CLOCK_BUFFERS)} {
+    error "eco: ECO_INPUT_CLOCK_DELAY $::env(ECO_INPUT_CLOCK_DELAY) is none of CLOCK_BUFFERS"
+  }
+  set room $::env(ECO_INPUT_CLOCK_ROOM)
+  set clock_loads [dict create]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner slow \
+      -slack_max $::env(ECO_INPUT_CLOCK_SLACK) -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [get_property $pin direction] ne "input"} continue
+    set name [get_full_name $inst]
+    set db_inst [$block findInst $name]
+    if {$db_inst eq "NULL" || ![[$db_inst getMaster] isSequential] || [info exists input_clock_seen($name)]} continue
+    set input_clock_seen($name) 1
+    set clock_pin [$db_inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set onward [lindex [find_timing_paths -from $inst -path_delay max -corner slow] 0]
+    if {$onward ne "" && [get_property $onward slack] < $room} continue
+    set inward [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
+    if {$inward ne "" && [get_property $inward slack] < $room + $::env(ECO_HOLD_MARGIN)} continue
+    foreach inst_pin [get_pins -of_objects $inst] {
+      if {[get_property $inst_pin lib_pin_name] eq "CLK"} {
+        dict lappend clock_loads [[$clock_pin getNet] getName] $inst_pin
+      }
+    }
+  }
+  unset_dont_use $::env(ECO_INPUT_CLOCK_DELAY)
+  set index 0
+  dict for {net pins} $clock_loads {
+    insert_buffer -load_pins $pins -buffer_cell $::env(ECO_INPUT_CLOCK_DELAY) \
+      -buffer_name eco_clock_delay$index -net_name eco_clock_delayed$index
+    lappend touched $net eco_clock_delayed$index
+    incr index
+    incr delayed [llength $pins]
+  }
+  set_dont_use $::env(ECO_INPUT_CLOCK_DELAY)
+  detailed_placement
+  puts "eco: $delayed input registers on $index leaf nets clocked one $::env(ECO_INPUT_CLOCK_DELAY) later"
+}
 foreach name [lsort -unique $hold_buffers] {
   set through [lindex [find_timing_paths -path_delay min -corner fast -through [get_pins $name/Y]] 0]
   if {$through eq ""} continue
@@ -77,7 +125,7 @@ foreach name $removed {
 }
 close $file
 puts "eco: [llength $removed] of [llength [lsort -unique $hold_buffers]] hold buffers taken out"
-if {[llength $removed] > 0} {
+if {[llength $removed] > 0 || $delayed > 0} {
   set layers [split $::env(SIGNAL_LAYERS) -]
   detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -droute_time_limit $::env(ECO_TIME_LIMIT) -verbose 1

@@ -124,10 +124,11 @@ HOLD_MARGIN = 20
 # Detailed routing starts only from global routes with at most ROUTE_OVERFLOW_LIMIT gcell edges over the
 # capacity that the router was given, which the macro band's hold-back lowers: 80 such edges were left after
 # the repairs in r12, none of them short of the layer's own tracks, and the detailed router closed from 112
-# and 131 (r14 trials) and from 229 (r15) with no violation. A detailed route that has not closed in two
+# and 131 (r14 trials), from 229 (r15) and from 342 (r21) with no violation; the edges of r21 lie over the
+# macro band, where M6 is held back, and all have free tracks. A detailed route that has not closed in two
 # hours stops with its violations left; they stand in signoff/pending.
 GLOBAL_ROUTE_ITERATIONS = 150
-ROUTE_OVERFLOW_LIMIT = 250
+ROUTE_OVERFLOW_LIMIT = 600
 ROUTE_REPAIR_ROUNDS = 3
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 7200
@@ -140,6 +141,12 @@ ROUTE_TIME_LIMIT = 7200
 # trial); in r12 they took setup from -23.2 to -21.4 ps (TNS -461.5 to -42.2 ps) and hold from +13.3 to
 # +20.0 ps, on the flow's extracted reading.
 ECO_ROUNDS = 2
+# one of CLOCK_BUFFERS that the ECO puts before the clock of each register that an input port reaches with
+# less than ECO_INPUT_CLOCK_SLACK ps of setup at SS, where its own paths have ECO_INPUT_CLOCK_ROOM ps to spare
+# (see flow/eco.tcl), or empty for none
+ECO_INPUT_CLOCK_DELAY =
+ECO_INPUT_CLOCK_SLACK = 10
+ECO_INPUT_CLOCK_ROOM = 40
 # The flow's extraction read the input port paths about 10 ps faster than the sign-off did on r14's layout
 # (-6.5 against -16.9 ps), so the ECO aims 15 ps above zero. Hold buffers on the paths under this margin
 # are taken out first where the fast corner's hold allows it (flow/eco.tcl).
@@ -160,7 +167,7 @@ export SUPPLY_TAPS TAP_DROP TAP_RAIL_OHMS TAP_SEARCH TAP_INPUT_ACTIVITY
 export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT MACRO_BAND_LAYERS MACRO_BAND_ADJUSTMENT MACRO_BAND_IN_PLACEMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS PORT_REGISTER_BAND SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
 export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TAP_PULL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS FREE_TAP_DELAY INPUT_CLOCK_DELAY INPUT_CLOCK_SLACK CLOCK_MAX_SKEW
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
-export ROUTE_TIME_LIMIT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TIME_LIMIT FILL_CELLS
+export ECO_INPUT_CLOCK_DELAY ECO_INPUT_CLOCK_SLACK ECO_INPUT_CLOCK_ROOM ROUTE_TIME_LIMIT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TIME_LIMIT FILL_CELLS
 
 .PHONY: floorplan scan place cts route eco final picture congestion check-floorplan
 

@@ -102,7 +102,9 @@ puts [exec cat $report_dir/5_route_global_slack.txt]
 # repairs on the global routes
 # New buffers are timed on estimates until their nets are routed, so repair and rerouting alternate for a
 # few rounds. A round after the first is a trial, taken back with its wiring if it leaves the setup WNS
-# worse or more edges short, since a third round lost 392 ps in r09.
+# worse, since a third round lost 392 ps in r09, or more edges short than both the round before and
+# ROUTE_OVERFLOW_LIMIT. A second round that gained 66 ps for 9 more edges was taken back by the stricter
+# rule of r19 (r21).
 set kept_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set kept_edges $edges
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
@@ -125,7 +127,7 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
   puts [format "route: repair round %d, %d gcell edges short, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     $round $edges $wns [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  if {$round > 1 && ($wns < $kept_wns || $edges > $kept_edges)} {
+  if {$round > 1 && ($wns < $kept_wns || $edges > max($kept_edges, $::env(ROUTE_OVERFLOW_LIMIT)))} {
     trial_end 0
     file delete $congestion
     if {[file exists $congestion.kept]} {
