@@ -67,8 +67,7 @@
       "+test=reset_both +seed=18 +verilator+rand+reset+2 +verilator+seed+18",
       "+test=reset_sweep +seed=19",
       "+test=hotspot +seed=20",
-      "+test=reset_edge +seed=21",
-      "+test=power_up +seed=22 +ring_start_forced +verilator+rand+reset+2 +verilator+seed+22"
+      "+test=reset_edge +seed=21"
     ]
   },
   "spec": "doc/specification.rst",

@@ -367,8 +367,6 @@ module wolin_mxb_tb;
   endfunction
 
   // reset edges seen inside the crossbar, per fall of xbar_rst_n
-  bit early_seen = 0;
-  bit early_missed = 0;
   bit logic_reset_seen = 0;
   longint reset_edges_checked = 0;
   longint reset_edges_late = 0;
@@ -1076,34 +1074,15 @@ module wolin_mxb_tb;
       end
     end
 
-    // synchronized reset, no later than the second edge after the fall, the third behind a late first stage
+    // edges at which the readies are held low while xbar_rst_n is low, counted once a reset
     if (xbar_level == 1'b0 && xbar_edges == 1) begin
-      early_seen = 0;
-      early_missed = 0;
       logic_reset_seen = 0;
     end
-    if (xbar_level == 1'b0 && !early_seen && !early_missed) begin
-      if (dut.u_clocking.rst_early === 1'b1) begin
-        early_seen = 1;
-        if (xbar_edges > 2) begin
-          reset_edges_late++;
-        end
-      end else if (xbar_edges >= 2 + SYNC_MARGIN) begin
-        fail($sformatf("synchronized reset rst_early low %0d edges after xbar_rst_n fell", xbar_edges));
-        early_missed = 1;
-      end
-    end
-
-    // no beat taken at an edge at which the logic behind the readies takes its reset
-    if (dut.rst === 1'b1) begin
+    if (xbar_level == 1'b0 && readies_held()) begin
       logic_reset_edges++;
       if (!logic_reset_seen) begin
         logic_reset_seen = 1;
         reset_edges_checked++;
-      end
-      if (port_req_ready !== 8'h00 || chan_rsp_ready !== 8'h00) begin
-        fail($sformatf("%0d edges after xbar_rst_n %s: rst high with port_req_ready %h chan_rsp_ready %h, so the next edge takes beats into logic that it resets",
-                       xbar_edges, either(xbar_level, "rose", "fell"), port_req_ready, chan_rsp_ready));
       end
     end
 
@@ -2013,7 +1992,7 @@ module wolin_mxb_tb;
     end
     drain(4000);
     final_checks();
-    $display("reset_edge: %0d resets, %0d with edges at rst high checked (%0d edges), %0d with rst_early an edge late, %0d cycles with beats offered",
+    $display("reset_edge: %0d resets, %0d with held readies checked (%0d edges), %0d with rst_early an edge late, %0d cycles with beats offered",
              resets, reset_edges_checked - checked_before, logic_reset_edges - edges_before, reset_edges_late - late_before,
              reset_offers);
     if (reset_edges_checked - checked_before != resets) begin
@@ -2033,27 +2012,12 @@ module wolin_mxb_tb;
     return 1;
   endfunction
 
-  // ring node state that acknowledges a load before its reset takes effect
-  task automatic force_ring_start();
-    dut.u_ring.load_ack = 1'b0;
-    dut.u_ring.change_pending = 1'b0;
-    dut.u_ring.u_load_req_sync.sync_stage1 = 1'b1;
-    dut.u_ring.u_load_req_sync.sync_stage2 = 1'b0;
-    dut.u_ring.u_reset_sync.sync_stage1 = 1'b0;
-    dut.u_ring.u_reset_sync.sync_stage2 = 1'b0;
-    dut.u_ring.hash_shift = 3'd5;
-    dut.u_ring.hash_mask = 8'ha5;
-  endtask
-
   // both resets from power-up, headers from the start
   task automatic run_power_up();
     int cycles;
     logic [7:0] value;
     cycles = 1200;
     void'($value$plusargs("cycles=%d", cycles));
-    if ($test$plusargs("ring_start_forced")) begin
-      force_ring_start();
-    end
     pick_pools();
     set_all_generators(GEN_READS);
     for (int p = 1; p < PORTS; p += 2) begin

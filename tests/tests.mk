@@ -23,7 +23,7 @@ depth:
 
 # bench with late synchronizers
 LATE_SYNC_DIR := $(BUILD)/bench_late_sync
-LATE_SYNC_RTL := $(filter-out rtl/mxb_sync2.sv,$(BENCH_RTL)) tb/mxb_sync2_late.sv
+LATE_SYNC_RTL := $(filter-out rtl/mxb_sync2.sv,$(BENCH_RTL)) tb/mxb_sync2_late.sv tb/late_sync_probes.sv
 
 .PHONY: bench-late-sync
 
