@@ -62,31 +62,29 @@ Clock arrival
 ~~~~~~~~~~~~~
 
 The input and output delays below are counted from the mean arrival of their
-clock at the block's own port registers, not from the clock pin. Chip
-integration must balance the clocks of the neighbouring registers (the L2
-slices, the controllers and the ring neighbours) to that arrival, within the
-tolerance below, at each corner. The tolerance matches the 30 ps skew target
-of the block's own registers.
+clock at the block's registers, not from the clock pin. Each register counts
+midway between its early and late arrival, and the constraints take the
+register nearest the mean as the reference. Chip integration must balance the
+clocks of the neighbouring registers (the L2 slices, the controllers and the
+ring neighbours) to that arrival, within the tolerance below, at each corner.
+The tolerance matches the 30 ps skew target of the block's own registers.
 
-.. list-table::
+.. list-table:: Mean clock arrival from the pin, with the reference register (clock report of the final database of r21)
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 16 42 42
 
    * - Corner
-     - Mean ``xbar_clk`` arrival at the port registers, from the pin
-     - Tolerance
+     - ``xbar_clk``
+     - ``ring_clk``
    * - SS, 0.63 V, 100 C
-     - Not yet measured (about 342 ps without derate by the estimate in
-       the Wolin-MXB specification, section Clock tree)
-     - +/- 30 ps
+     - 393.5 ps, ``u_port0.u_lane0.lane_data[41]``
+     - 56.9 ps, ``u_ring.hash_mask[3]``
    * - Fast corner
-     - Not yet measured
-     - +/- 30 ps
+     - 278.7 ps, ``u_chpair3.gen_channel[0].u_response.spare_data[201]``
+     - 34.5 ps, ``u_ring.applied_mask[7]``
 
-The ``ring_clk`` arrival at the ring node's port registers is reported the same
-way, with the same tolerance, and is not yet measured. The figures come from
-the block's per-region clock report once the clock tree is built, and are then
-entered here.
+The tolerance is +/- 30 ps at each corner. ``make clock-report`` prints these
+figures for the layout at hand.
 
 A neighbour register clocked away from the arrival within the tolerance takes
 the difference out of its own share of the path. A late launching register

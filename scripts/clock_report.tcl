@@ -179,6 +179,14 @@ foreach region [concat $gates ungated ring] {
 }
 out $report "arrivals (ps) at the clock pins are nominal, but for late, which is the latest with derates"
 
+# port budgets' reference
+# The constraints count the port budgets from the register whose arrival is nearest the mean over the clock's
+# registers, each taken midway between its early and late arrival; chip integration aligns the neighbours to it.
+foreach clock {xbar_clk ring_clk} {
+  out $report [format "%-8s mean arrival %.1f ps, reference register %s" $clock [mean_clock_arrival $clock] \
+    [get_full_name [lindex [at_mean_arrival $clock] 3]]]
+}
+
 # xbar_clk limits
 # The specification's limits hold with derates. Its skew target without derates is reported but does not fail.
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 380}]
