@@ -189,9 +189,9 @@ port 4 (x = 285 um) the final wiring then uses 97 to 117 of every 156 M6
 tracks per 10 um from y = 100 to 250 um, where r11 used 131 to 143 from
 y = 60 to 200 um and 6 to 81 above y = 220 um, and the detailed router
 closes (r12).
-Global routing leaves 122 gcell edges over the capacity that it is given
-(r19; 229 in r15, 131 in r14), and the detailed router closes from up to
-250.
+Global routing leaves 342 gcell edges over the capacity that it is given
+(r21; 122 in r19, 229 in r15), all over the macro band and all with free
+tracks, and the detailed router closes from up to 600.
 
 Power grid
 ~~~~~~~~~~
@@ -274,7 +274,7 @@ placed netlist in four-state simulation and checks the place of each flop in
 its chain. On a placement of the RTL before commit 2ba1d39 it found 16 chains
 of 2,121 or 2,122 flops and a ring chain of 56 flops (34,003 scan flops in
 all), and passed. It fails on its bad input, in which two chains are swapped.
-On the placements of r12 to r15 and r19 it finds 16 chains of up to 2,139 flops and
+On the placements of r12 to r15, r19 and r21 it finds 16 chains of up to 2,139 flops and
 the ring chain of 56 (34,268 scan flops), and passes.
 
 ``scan_en`` reaches every scan flop's enable through a buffer tree that the
@@ -297,8 +297,8 @@ pair gates in the south band. The flow moves each gate and each ungated tap
 0.7 of the way from there toward the branch point, which shortens the tree
 from the branch point more than it lengthens the leaf trees: the latest
 arrival at SS after the tree fell from 535.0 ps to 450.5 ps on estimated
-wires (r12 trials), and the final database reads 471.3 ps with derates at SS
-(r19), against 411.8 ps in r15, 433.3 ps in r14, 447.9 ps in r13, 456.9 ps
+wires (r12 trials), and the final database reads 473.9 ps with derates at SS
+(r21), against 471.3 ps in r19, 411.8 ps in r15, 433.3 ps in r14, 447.9 ps in r13, 456.9 ps
 in r12 and 526.3 ps in r11. Each ungated port tap drives its tree through
 one more buffer (BUFx12f), since the input ports' registers hang on those
 taps and their budgets count from the mean arrival (section Port timing
@@ -335,8 +335,8 @@ core of 501.07 x 294.84 um the branch point lies about 35 um further from the
 pin and the farthest tap about 20 um further from the branch point, which adds
 about 17 ps at the trunk rate, for about 342 ps without derate and 359 ps with
 it. The trees built so far miss the limit at SS: 526.3 ps in r11,
-456.9 ps in r12, 447.9 ps in r13, 433.3 ps in r14, 411.8 ps in r15 and
-471.3 ps in r19, all with derates (see the pending list). The leaf trees take most of it, 224 ps below the gate
+456.9 ps in r12, 447.9 ps in r13, 433.3 ps in r14, 411.8 ps in r15,
+471.3 ps in r19 and 473.9 ps in r21, all with derates (see the pending list). The leaf trees take most of it, 224 ps below the gate
 on r13's latest path and 280 ps on that of an r14 trial, in place of the
 table's 100 ps, because the registers of a region
 are not held to its strip and spread over about 150 x 250 um.
@@ -344,11 +344,11 @@ are not held to its strip and spread over about 150 x 250 um.
 Ungated flops must stay below 15% of ``xbar_clk`` flops. The project's target
 check (``scripts/check_targets.py``) found 95.4% of ``xbar_clk`` flops behind a
 regional gate on a placement of the RTL before commit 2ba1d39, which added
-the counter copies in the pair regions; on the placements of r12 to r15 and r19 it
+the counter copies in the pair regions; on the placements of r12 to r15, r19 and r21 it
 finds 95.2%. The per-region clock report (``scripts/clock_report.tcl``) gives
-insertion, skew and enable slack for each gate at both corners; on r19's final
-database the gates' enable slack is 68.9 to 141.0 ps for setup and 266.6 to
-494.5 ps for hold at SS, and 352.8 to 411.8 ps and 166.5 to 277.9 ps at FF
+insertion, skew and enable slack for each gate at both corners; on r21's final
+database the gates' enable slack is 17.4 to 110.1 ps for setup and 254.5 to
+506.1 ps for hold at SS, and 215.8 to 404.5 ps and 148.6 to 301.3 ps at FF
 (with derates).
 
 Port timing reference
@@ -895,16 +895,15 @@ Resets
 ------
 
 ``xbar_rst_n`` and ``ring_rst_n`` are asserted asynchronously at the pins and
-reach the logic through two-stage synchronizers as synchronous resets,
-because ASAP7 has no scan flop with an asynchronous reset. The crossbar's
-synchronizer in ``u_clocking`` gives ``rst_early``, which clears the ready
-registers of ``port_req_ready`` and ``chan_rsp_ready``. A register after it
-gives ``rst``, which resets the rest of the crossbar one edge later. A ready
-pin is thus low at the first edge at which the logic behind it takes its
-reset, so no beat is taken into logic that is being reset. The ring reset
-is made inside ``u_ring``. Every flop that holds control state is reset. Wide data flops
-qualified by a valid bit are not, and neither are the macros or the
-synchronizer flops.
+reach the logic through two-stage synchronizers as synchronous resets, because
+ASAP7 has no scan flop with an asynchronous reset. The crossbar's synchronizer
+in ``u_clocking`` gives ``rst_early``, which clears the ready registers of
+``port_req_ready`` and ``chan_rsp_ready``. A register after it gives ``rst``,
+which resets the rest of the crossbar one edge later. A ready pin is thus low
+at the first edge at which the logic behind it takes its reset, so no beat is
+taken into logic that is being reset. The ring reset is made inside ``u_ring``.
+Every flop that holds control state is reset. Wide data flops qualified by a
+valid bit are not, and neither are the macros or the synchronizer flops.
 
 .. table:: Minimum reset length, in cycles of the domain's clock
 
@@ -954,10 +953,10 @@ controllers return their allowance afresh. The crossbar then loads the
 configuration from the ring registers, waiting while ``ring_rst_n`` is low or
 the ring is in reset, before it raises ``port_req_ready``. Until its first
 reset the ring node holds power-up state, so at power-up ``ring_rst_n`` must
-fall no later than ``xbar_rst_n`` rises. A ring reset alone returns the registers
-to their reset values and sets the change pending bit. Traffic runs on the old
-configuration until the crossbar applies the reset values as it applies any
-change.
+fall no later than ``xbar_rst_n`` rises. A ring reset alone returns the
+registers to their reset values and sets the change pending bit. Traffic runs
+on the old configuration until the crossbar applies the reset values as it
+applies any change.
 
 Sizing
 ------
@@ -1042,9 +1041,11 @@ layout that the sign-off has judged for slack, electrical, parasitics,
 routing, lvs, drc, power and ir, as checks alone, r14 a layout that it has
 judged for the same checks and for grid, placement, macros and corners, each
 alone, and in the first whole run to end (r16 record), r15 a layout that it
-has judged for slack, electrical, parasitics, power and ir, and r19 the layout
-of the current flow, which it has judged for slack, power and ir alone and in
-the second whole run to end (r20 record), open on ir alone.
+has judged for slack, electrical, parasitics, power and ir, r19 the layout of
+the frozen RTL, which it has judged for slack, power and ir alone and in the
+second whole run to end (r20 record), open on ir alone, and r21 the layout of
+the current flow, with the repaired reset logic, judged in the third whole
+run (r21 record).
 
 RTL freeze
 ----------
@@ -1075,7 +1076,10 @@ utilization and 1.7:1 give is frozen with it:
 The outline was sized from the 29,150 um2 of the trial placement (r02), so the
 frozen RTL fills the core to 55.0% after placement and 57.2% in the final
 layout. A later RTL change needs a reason from a report, a review or a failing
-test, stated in its commit.
+test, stated in its commit. Commit 44904f5 changed the reset and configuration
+logic for two failing tests, the ready pins at the edge at which the logic
+behind them resets and the configuration load after both resets (r21); the
+outline stands.
 
 Sign-off
 --------
