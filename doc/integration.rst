@@ -150,9 +150,9 @@ model of the block's IR analysis, with points 4 um apart along each of those
 straps inside the pad. The block is held to a static drop of 2% per rail from
 the pads. Drop in the chip's grid above them adds to it and is counted at chip
 level. The 48 macros draw an estimated 65.6 mW at full rate. On the bench's
-sustained workload the block draws 243.5 mW at TT, with the macros at that
-estimate, and its own static drop is 2.2% on VDD and 2.9% on VSS (sign-off of
-r19's layout), over the 2% that it is held to.
+sustained workload the block draws 238.2 mW at TT, with the macros at that
+estimate, and its own static drop is 2.15% on VDD and 2.55% on VSS (sign-off of
+r21's layout), over the 2% that it is held to.
 
 Scan
 ----

@@ -349,16 +349,17 @@ A change is pending from a write of ``CONTROL`` bit 0, and from the third
 rising edge of ``ring_clk`` after ``ring_rst_n`` falls. New headers are refused
 from at most 16 ``xbar_clk`` cycles after the ``ring_clk`` edge that samples
 the last byte of the ``CONTROL`` frame, or after that third edge, and a header
-accepted before then uses the old configuration. While the change is pending the
-crossbar accepts no new header on any port, but still takes the data beats of a write whose header it has accepted.
-It takes the values of ``HASH_SHIFT`` and ``HASH_MASK`` once no write is part
-way through any port's ingress and every tag of every port is free, that is,
-every accepted request has been answered in full on its port. The change is
-then no longer pending, ``APPLIED_SHIFT`` and ``APPLIED_MASK`` hold the values
-taken, and headers are accepted again. A change therefore waits for the
-slowest outstanding response of every port. Headers are accepted again within
-20 ``xbar_clk`` cycles and 8 ``ring_clk`` cycles after new headers are refused
-and every tag is free.
+accepted before then uses the old configuration. While the change is pending
+the crossbar accepts no new header on any port, but still takes the data beats
+of a write whose header it has accepted. It takes the values of ``HASH_SHIFT``
+and ``HASH_MASK`` once no write is part way through any port's ingress and
+every tag of every port is free, that is, every accepted request has been
+answered in full on its port. The change is then no longer pending,
+``APPLIED_SHIFT`` and ``APPLIED_MASK`` hold the values taken, and headers are
+accepted again. A change therefore waits for the slowest outstanding response
+of every port. Headers are accepted again within 20 ``xbar_clk`` cycles and 8
+``ring_clk`` cycles after new headers are refused and every tag is free,
+outside a reset (section Resets).
 
 Resets
 ------

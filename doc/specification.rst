@@ -237,10 +237,11 @@ whole core would do the same, but their via stacks take M3 and M4 tracks, and
 global routing then stopped at 320 to 603 edges over capacity (r17 trials). M8
 and M9 carry none. The sources are a 50 um array of bumps on each rail, each a
 16 um pad over the M9 straps of its rail, as given in the Wolin-MXB
-integration notes, section Power; fed at the pads, r19's layout drops 2.24% on
-VDD and 2.95% on VSS (4.82% and 4.96% on r15's grid, r17 record). Its worst
-points lie at strong cells that draw their current along the rails: a row of
-input buffers under the channel pins and the large clock buffers. Short M5
+integration notes, section Power; fed at the pads, r21's layout drops 2.15% on
+VDD and 2.55% on VSS (2.24% and 2.95% on r19's, 4.82% and 4.96% on r15's grid).
+Its worst points lie at strong cells that draw their current along the rails:
+buffers on the core's lower edge under the channel pins and the large clock
+buffers. Short M5
 taps at such cells, with a VSS strap along the core's lower edge (the flow's
 ``SUPPLY_TAPS`` option, off), took a trial layout to 1.77% on both rails,
 but the trials' final setup missed by 2.3 to 8.6 ps at SS (r20 record). The

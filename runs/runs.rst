@@ -220,3 +220,14 @@ placement reports.
      - sign-off drc passed; t9 3, t10 0 router violations
      - 86,105; t9 84,658, t10 84,768
      - `r20 <r20_whole_signoff_and_supply_taps.rst>`_
+   * - r21
+     - 8075915 (layout); 83d682b (frozen RTL, repeated)
+     - repaired reset logic to GDS, whole sign-off of its layout; trials t14
+       to t21 (t14 to t20 stopped at or before global routing, t21 to GDS)
+     - -16.1 (SS), +120.1 (FF), extracted; sign-off -23.3 (SS)
+     - -0.11; sign-off -0.27
+     - +41.3 (SS), +16.3 (FF); sign-off met (+8.9)
+     - 342 edges over the capacity given
+     - 0 router violations; sign-off drc passed
+     - 84,805
+     - `r21 <r21_reset_repair.rst>`_
