@@ -6,7 +6,7 @@ controllers of one quarter of an HBM3 stack. Its north edge faces the L2 slices
 across the crossbar channel, and its south edge abuts the controllers. The core
 is 501.07 x 294.84 um (1.70:1) with the long edges north and south, sized from
 the placed cell area recorded in r02, in a die of 505.39 x 299.16 um. The
-outline is frozen with the RTL at commit b6a4787 (Wolin-MXB specification,
+outline is frozen with the RTL at commit 44904f5 (Wolin-MXB specification,
 section RTL freeze). The GPU carries 24 instances
 of the block.
 

@@ -359,7 +359,8 @@ answered in full on its port. The change is then no longer pending,
 accepted again. A change therefore waits for the slowest outstanding response
 of every port. Headers are accepted again within 20 ``xbar_clk`` cycles and 8
 ``ring_clk`` cycles after new headers are refused and every tag is free,
-outside a reset (section Resets).
+outside a reset (section Resets). A change requested while another is being
+taken is taken by a further load, which adds the same bound.
 
 Resets
 ------
@@ -381,10 +382,12 @@ After the crossbar reset the crossbar loads the configuration from the ring
 registers before it raises ``port_req_ready``. It starts no load while
 ``ring_rst_n`` is low, and waits while the ring is in reset. ``port_req_ready``
 rises within 26 ``xbar_clk`` cycles and 12 ``ring_clk`` cycles after the later
-of the two reset pins rises. While the ring is in reset, ``ring_out_valid`` is
-low and ring bytes are ignored. A ring reset alone returns the registers to
-their reset values and requests a change, so that traffic runs on the old
-configuration until the crossbar applies the reset values as above.
+of the two reset pins rises; a change requested during that load adds the
+bound of section Configuration change. While the ring is in reset,
+``ring_out_valid`` is low and ring bytes are ignored. A ring reset alone
+returns the registers to their reset values and requests a change, so that
+traffic runs on the old configuration until the crossbar applies the reset
+values as above.
 
 The ring node holds no defined state from power-up until its first reset, so
 at power-up ``ring_rst_n`` must fall no later than ``xbar_rst_n`` rises. After

@@ -677,7 +677,11 @@ reset that cuts a handshake which the ring node has already acknowledged
 leaves ``load_ack`` high, and the unit waits for the ring node to lower it, at
 most 4 ``ring_clk`` cycles more. So ``port_req_ready`` rises within 26
 ``xbar_clk`` cycles and 12 ``ring_clk`` cycles of the later reset pin's
-rise.
+rise. A change requested during a load is pending again when the unit reads
+it at the end of the wait: the header block stays set, the ports are still
+idle, and a further load starts at once, within the same 20 ``xbar_clk`` and
+8 ``ring_clk`` cycles again. Each bound above adds that much for each such
+change.
 
 Assertions
 ~~~~~~~~~~
@@ -1051,11 +1055,11 @@ run (r21 record).
 RTL freeze
 ----------
 
-The RTL is frozen at commit b6a4787, the last change to ``rtl/`` and the
+The RTL is frozen at commit 44904f5, the last change to ``rtl/`` and the
 design's file list, with ``CHANNEL_QUEUE_DEPTH`` 2. Its synthesis gives
-149,968 cells and 34,278 registers; the placement of r06 measures 27,640 um2
-of standard cells and taps and 53,540 um2 of macros. The outline that 56%
-utilization and 1.7:1 give is frozen with it:
+147,356 cells and 34,283 registers (r21). The outline is frozen with it: 56%
+utilization and 1.7:1 applied to 29,150 um2 of standard cells and taps (a
+trial placement, r02) and 53,540 um2 of macros give
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -1074,13 +1078,9 @@ utilization and 1.7:1 give is frozen with it:
      - 147,736 um2
      - 151,192 um2
 
-The outline was sized from the 29,150 um2 of the trial placement (r02), so the
-frozen RTL fills the core to 55.0% after placement and 57.2% in the final
-layout. A later RTL change needs a reason from a report, a review or a failing
-test, stated in its commit. Commit 44904f5 changed the reset and configuration
-logic for two failing tests, the ready pins at the edge at which the logic
-behind them resets and the configuration load after both resets (r21); the
-outline stands.
+The design fills the core to 55% after placement and 57% in the final layout
+(r21). A later RTL change needs a reason from a report, a review or a failing
+test, stated in its commit.
 
 Sign-off
 --------

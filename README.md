@@ -95,7 +95,7 @@ function checks and the early
 checks of the sign-off command, and the project's own checks, which give
 SIGNOFF PARTIAL, never PASS.
 
-RTL freeze is declared at commit b6a4787 (specification, section RTL freeze),
+RTL freeze is declared at commit 44904f5 (specification, section RTL freeze),
 with the outline above. A later RTL change needs a reason from a report, a
 review or a failing test.
 
