@@ -15,9 +15,8 @@ SYNTH_RTL := $(shell python3 -c 'import glob, json; files = []; [files.append(f)
 # synthesis
 # DEPTH sets CHANNEL_QUEUE_DEPTH; empty leaves the RTL's default.
 DEPTH ?= 2
-# At medium effort the RTL of commit 44904f5 synthesized to a netlist whose global placement ended 158 ps
-# further from its clock than r19's, and global routing kept 389 to 1,920 gcell edges over the capacity
-# given; at high effort, 921 at first and 342 after the repairs, close to r19's 577 and 122 (r21).
+# Synthesis runs at high effort, whose netlists place and route closer to their clock than those of medium
+# effort (run record r21).
 SYNTH_EFFORT ?= high
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
