@@ -1,9 +1,8 @@
 # Routing capacity held back over the macro band
-# Over the reorder columns M6 is the only horizontal signal layer. With its whole capacity offered, the global
-# router filled M6 to about 90% of its tracks over the lower three bank rows of the centre columns and left
-# the top row nearly empty, and the detailed router left most of its violations there (r11). A share of the
-# listed layers' tracks is therefore held back over the macro band, so that the placer's routability mode
-# and the global router spread the buses over all four rows and the middle band. Needs bands.tcl.
+# Over the reorder columns M6 is the only horizontal signal layer. A share of the listed layers' tracks is
+# held back over the macro band, so that the placer's routability mode and the global router spread the
+# buses over all four bank rows and the middle band instead of filling the lower rows of the centre columns,
+# where the detailed router cannot close. Needs bands.tcl.
 if {$::env(MACRO_BAND_ADJUSTMENT) > 0} {
   foreach layer $::env(MACRO_BAND_LAYERS) {
     set_global_routing_region_adjustment [list $core_left $macro_bottom $core_right $macro_top] \

@@ -111,8 +111,7 @@ foreach iterm [$clock_net getITerms] {
 # The pin drives an input buffer beside it, whose wide wire runs to the branch point.
 set pin_box [[lindex [[$block findBTerm xbar_clk] getBPins] 0] getBBox]
 set pin_y [expr {max([$pin_box yMin] / double($dbu), $core_bottom)}]
-# TRUNK_REPEATERS buffers stand at even steps on the straight line between them, since the unbroken wire
-# took about 130 ps at SS (r06).
+# TRUNK_REPEATERS buffers stand at even steps on the straight line between them.
 set trunk_start [list [expr {$core_left + 1.0}] $pin_y]
 set trunk [clock_buffer clock_trunk $::env(CLOCK_TRUNK_CELL) $trunk_start $clock_net]
 set trunk_nets [list clock_trunk]

@@ -6,9 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # M7's straps are as wide as its width table allows. M8 and M9 carry no signals and form the mesh that the
-# bumps feed, at the deck's largest width of 2 um with the 1 um spacing that such wires need. On r13's grid
-# (M7 every 21.6 um, M8 and M9 1.6 um wide every 21.6 um) M7 to M9 gave 17 of the 27 mV of VDD's mean drop;
-# with this one they gave 4 of 13 (r14).
+# bumps feed, at the deck's largest width of 2 um with the 1 um spacing that such wires need.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -18,8 +16,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7 -snap_to
 # M6 runs east-west over the reorder columns, where it is the only free horizontal signal layer, so there
 # each rail's straps stand 21.6 um apart. Above and below the columns each rail's straps stand 10.8 um
 # apart, at 0.16 um, so that no row lies more than 5.4 um from a strap of either rail for about 1.5 times
-# the tracks. On r14's grid the rows along the core's edges and between the request buffers and the
-# columns lay up to 19 um from a VDD strap, and M5 gave the largest share of the drop.
+# the tracks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]

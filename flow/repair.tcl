@@ -1,8 +1,7 @@
 # Electrical repair with the scan enable free
 # Mission mode holds scan_en low by case analysis, and the timer then reads the slews of the scan enable's
-# constant buffer tree far too low: 196 ps at a repeater's input where 393 ps were there once the case was
-# lifted, as the sign-off reads it (r12, the sign-off's electrical check: 25 pins over the 320 ps limit, all
-# on that tree). Slew and capacitance repair therefore lifts the case for its run, so that the tree is
+# constant buffer tree far lower than the sign-off's electrical check, which reads them as they are when
+# scan_en switches. Slew and capacitance repair therefore lifts the case for its run, so that the tree is
 # buffered for the slews that it has when scan_en switches, and timing repair keeps it.
 proc repair_electrical {} {
   unset_case_analysis [get_ports scan_en]

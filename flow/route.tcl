@@ -102,9 +102,7 @@ puts [exec cat $report_dir/5_route_global_slack.txt]
 # repairs on the global routes
 # New buffers are timed on estimates until their nets are routed, so repair and rerouting alternate for a
 # few rounds. A round after the first is a trial, taken back with its wiring if it leaves the setup WNS
-# worse, since a third round lost 392 ps in r09, or more edges short than both the round before and
-# ROUTE_OVERFLOW_LIMIT. A second round that gained 66 ps for 9 more edges was taken back by the stricter
-# rule of r19 (r21).
+# worse, or more edges short than both the round before and ROUTE_OVERFLOW_LIMIT.
 set kept_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set kept_edges $edges
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
