@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 8
+# The layout repeats exactly only at one thread count.
+THREADS ?= 4
 export THREADS
 
 SIGNOFF_CONFIG := signoff/wolin_mxb.toml
@@ -43,8 +44,7 @@ ci-early: $(FLOW_DIR)/3_place.def $(MEMORY_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off, outside continuous integration
-# With three cores the timing sessions of one mode held every worker while that mode's port audit ran, so
-# the other mode's audit waited behind it (r11); with five the two audits run side by side.
+# With five cores the two modes' port audits run side by side beside the timing sessions.
 SIGNOFF_CORES ?= 5
 signoff: $(FLOW_DIR)/6_final.gds $(MEMORY_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full

@@ -48,6 +48,9 @@ while {[llength $pending] > 0} {
       set below $gate
     } elseif {[regexp {^clock_free_(\w+)_buffer$} $name -> tap]} {
       set below "free $tap"
+    } elseif {[regexp {^clock_free_delay(\d)} $name -> port]} {
+      # the delay buffer of an ungated port tap, which serves as the tap where the ECO took the tap's buffer out
+      set below "free port$port"
     }
     foreach other [$inst getITerms] {
       if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {

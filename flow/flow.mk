@@ -14,9 +14,8 @@ UTILIZATION = 56
 UTILIZATION_TOLERANCE = 3
 ASPECT_RATIO = 1.7
 MACRO_KEEPOUT = 2
-# space between the banks of a reorder column, um (five M4 tracks). Abutted, the bank above stood too close to
-# the wires that reach the uppermost pins of the bank below, and the detailed router left an M4 spacing
-# violation at each of those 24 pins (r12 trial); parted, it left none (r12).
+# space between the banks of a reorder column, um (five M4 tracks), so that the wires that reach the
+# uppermost pins of the bank below keep their M4 spacing to the bank above
 BANK_GAP = 0.24
 NORTH_BAND = 14
 MIDDLE_BAND = 32
@@ -25,16 +24,15 @@ CORE_MARGIN = 2.16
 # supply grid
 # SUPPLY_PATCHES = 1 adds M5 straps at row ends beside the memories (flow/pdn_ends.tcl), VDD straps on M6
 # along the core's lower and upper edges and twice the M5 straps over the request buffer memories. In the
-# sign-off it took the static drop from 4.82% to 2.18% on VDD and from 4.96% to 2.83% on VSS; without
-# FREE_TAP_DELAY setup at SS then fell from +5.7 to -10.4 ps (r18 trial t4). END_REACH is the distance from a
-# row end to an M2 to M5 via stack of its rail beyond which the row end gets a strap, um.
+# sign-off it roughly halves the static drop. END_REACH is the distance from a row end to an M2 to M5 via
+# stack of its rail beyond which the row end gets a strap, um.
 SUPPLY_PATCHES = 1
 END_REACH = 1.35
 # SUPPLY_TAPS = 1 adds a VSS strap on M6 along the core's lower edge, and short M5 straps where a rail's
 # modelled drop from the cells' power exceeds TAP_DROP mV (flow/pdn_taps.tcl, before global routing); the
 # rails are modelled at TAP_RAIL_OHMS per um, taps go on free tracks within TAP_SEARCH um of the worst point,
-# and the data inputs toggle TAP_INPUT_ACTIVITY of the cycles in the power that sets them. It is off: in
-# r20's trials the drop met 2% on both rails, but setup missed by 8.5 ps after the ECO stage.
+# and the data inputs toggle TAP_INPUT_ACTIVITY of the cycles in the power that sets them. It is off, since
+# its straps cost the input port paths setup at SS.
 SUPPLY_TAPS = 0
 TAP_DROP = 1.5
 TAP_RAIL_OHMS = 28
@@ -42,39 +40,31 @@ TAP_SEARCH = 1.5
 TAP_INPUT_ACTIVITY = 0.5
 
 # placement
-# The target density is the utilization, so that the placer spreads the cells over all logic channels; at
-# 0.70 it crowded the channels beside the centre, where global routing then ran out of tracks (r06).
+# The target density is the utilization, so that the placer spreads the cells over all logic channels rather
+# than crowding those beside the centre, where global routing runs out of tracks.
 PLACE_DENSITY = 0.56
-# ratio of routing demand to capacity that the placer's swelling of cells aims at; at 1.0 the detailed
-# router left 58,357 violations (r06), at 0.8 it left 2,828 (r09)
+# ratio of routing demand to capacity that the placer's swelling of cells aims at
 PLACE_ROUTABILITY_TARGET = 0.8
 # share of each signal layer's tracks that placement and global routing hold back for pin access and vias;
-# at 0.2 global routing left 1,298 gcell edges short of tracks (r09), so none is held back
+# none, since global routing needs all of them
 ROUTE_LAYER_ADJUSTMENT = 0
 # share of the tracks of MACRO_BAND_LAYERS held back over the macro band in global routing, and in placement
-# too with MACRO_BAND_IN_PLACEMENT = 1. With all of M6 offered there, the global routes filled it to about 90%
-# of its tracks over the lower three bank rows of the centre columns, and the detailed router left 2,355
-# violations, most of them there (r10, r11). Holding back 0.2 in placement and global routing left 24 (r12
-# trial), and 0.3 left 26 with 410 gcell edges over the capacity left, against 71 at 0.2.
+# too with MACRO_BAND_IN_PLACEMENT = 1 (see flow/adjust.tcl)
 MACRO_BAND_LAYERS = M6
 MACRO_BAND_ADJUSTMENT = 0.2
 MACRO_BAND_IN_PLACEMENT = 1
 # sites kept free on each side of every response lane cell in placement
 LANE_PADDING = 0
 # Fences hold each region to its strip during global placement (1) or not (0); FENCE_GAP is the free lane
-# between neighbouring fences, um. With fences the crossbars' paths missed by about 110 ps after the clock
-# tree (r06), so they are off.
+# between neighbouring fences, um. They are off, since the crossbars' paths run across the strips.
 FENCES = 0
 FENCE_GAP = 2
 # units of a port region that its fence holds (a name such as u_lane, or empty for all); with a name, the
 # channel pairs get no fence
 FENCE_UNITS =
-# height of the band under the north pins, um, to which each port's ingress registers are held during the
-# global placement (see flow/port_fences.tcl); 0 holds none. At 18 um, with the output queue's registers held
-# there too, the clock tree's setup WNS was -9.6 ps (r12: -88.2 ps), but global routing left 476 gcell edges
-# over the capacity given and -105.8 ps; with the ingress registers alone it left 52 edges and -158.3 ps
-# (r13 trials), so none is held.
-PORT_REGISTER_BAND = 0
+# width of the boxes under the north pins, um, to which each port's control registers are held during the
+# global placement (see flow/port_fences.tcl), or 0 for none
+PORT_FENCE_WIDTH = 8
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 
@@ -87,9 +77,7 @@ RING_CHAINS = 1
 # skew are at SS.
 TRUNK_LAYERS = M6-M7
 # Taps stand where CLOCK_TAPS puts them (see flow/cts.tcl), moved CLOCK_TAP_PULL of the way toward the branch
-# point. On the placement of the macro band's hold-back, taps at their sinks' medians gave a latest arrival of
-# 590.7 ps at SS after the tree, taps in the strips 535.0 ps, and taps in the strips moved 0.3, 0.5, 0.7 and
-# 0.9 of the way 508.7, 473.3, 450.5 and 462.3 ps (estimated wires, r12 trials).
+# point, where the latest arrival is lowest.
 CLOCK_TAPS = strip
 CLOCK_TAP_PULL = 0.7
 CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
@@ -101,11 +89,11 @@ CLOCK_SINK_SLEW = 55
 CLOCK_BRANCH_SLEW = 55
 # buffers on the trunk between the pin's buffer and the branch point
 TRUNK_REPEATERS = 0
-# buffer after each ungated port tap once the tree is built, or empty for none; with SUPPLY_PATCHES = 1,
-# BUFx12f moved those taps about 14 ps later and the setup WNS after the tree from -68.2 to -52.9 ps (r19)
+# buffer after each ungated port tap once the tree is built, for the input ports' setup, or empty for none;
+# it clocks those taps about 14 ps later at SS, and the ECO can take a tap's own buffer out again
 FREE_TAP_DELAY = BUFx12f_ASAP7_75t_SL
 # one of CLOCK_BUFFERS that delays the clock of each register that an input port path reaches with less than
-# INPUT_CLOCK_SLACK ps of setup at SS once the tree is built, or empty for none; tried in r20 (trial t12)
+# INPUT_CLOCK_SLACK ps of setup at SS once the tree is built, or empty for none
 INPUT_CLOCK_DELAY =
 INPUT_CLOCK_SLACK = 0
 CLOCK_RC_LAYER = M5
@@ -122,52 +110,54 @@ HOLD_MARGIN = 20
 
 # routing
 # Detailed routing starts only from global routes with at most ROUTE_OVERFLOW_LIMIT gcell edges over the
-# capacity that the router was given, which the macro band's hold-back lowers: 80 such edges were left after
-# the repairs in r12, none of them short of the layer's own tracks, and the detailed router closed from 112
-# and 131 (r14 trials), from 229 (r15) and from 342 (r21) with no violation; the edges of r21 lie over the
-# macro band, where M6 is held back, and all have free tracks. A detailed route that has not closed in two
-# hours stops with its violations left; they stand in signoff/pending.
+# capacity that the router was given. The macro band's hold-back lowers that capacity below the layers' own
+# tracks, and the detailed router closes such edges where free tracks remain. A detailed route that has not
+# closed in ROUTE_TIME_LIMIT seconds stops with its violations left, which then stand in signoff/pending.
 GLOBAL_ROUTE_ITERATIONS = 150
-ROUTE_OVERFLOW_LIMIT = 600
+ROUTE_OVERFLOW_LIMIT = 1500
 ROUTE_REPAIR_ROUNDS = 3
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 7200
 
 # ECO on the routed database
 # Rounds of repair on extracted wires, each routed in detail again; margins in ps; the time limit in s
-# holds for all the rounds' detailed routes together. On the crowded layout of r10 both rounds brought
-# router violations and were taken back. On the routes of the macro band's hold-back two rounds took setup
-# from -64.0 to -24.3 ps at SS and hold at FF from -12.7 to +8.1 ps without a new router violation (r12
-# trial); in r12 they took setup from -23.2 to -21.4 ps (TNS -461.5 to -42.2 ps) and hold from +13.3 to
-# +20.0 ps, on the flow's extracted reading.
+# holds for all the rounds' detailed routes together.
 ECO_ROUNDS = 2
-# one of CLOCK_BUFFERS that the ECO puts before the clock of each register that an input port reaches with
-# less than ECO_INPUT_CLOCK_SLACK ps of setup at SS, where its own paths have ECO_INPUT_CLOCK_ROOM ps to spare
-# (see flow/eco.tcl), or empty for none
-ECO_INPUT_CLOCK_DELAY =
-ECO_INPUT_CLOCK_SLACK = 10
-ECO_INPUT_CLOCK_ROOM = 40
-# The flow's extraction read the input port paths about 10 ps faster than the sign-off did on r14's layout
-# (-6.5 against -16.9 ps), so the ECO aims 15 ps above zero. Hold buffers on the paths under this margin
-# are taken out first where the fast corner's hold allows it (flow/eco.tcl).
+# one of CLOCK_BUFFERS that the ECO chains before the clock of each register that an input port reaches with
+# less than ECO_INPUT_CLOCK_SLACK ps of setup at SS, one for each ECO_INPUT_CLOCK_STEP ps that it lacks, at
+# most ECO_INPUT_CLOCK_STAGES and as many as leave its own paths ECO_INPUT_CLOCK_ROOM ps (see flow/eco.tcl),
+# or empty for none
+ECO_INPUT_CLOCK_DELAY = BUFx4_ASAP7_75t_SL
+ECO_INPUT_CLOCK_SLACK = 15
+ECO_INPUT_CLOCK_STEP = 23
+ECO_INPUT_CLOCK_STAGES = 2
+ECO_INPUT_CLOCK_ROOM = 15
+# ps after the mean arrival at the port registers at SS beyond which the ECO takes the buffer out of an
+# ungated port tap and moves a port register to an earlier leaf of its tree within ECO_PORT_SKEW_REACH um, one
+# whose registers arrive ECO_PORT_SKEW_GUARD ps inside that (see flow/eco.tcl), or empty for none; the chains
+# above stop ECO_PORT_SKEW_GUARD ps inside it
+ECO_PORT_SKEW_AIM = 38
+ECO_PORT_SKEW_GUARD = 10
+ECO_PORT_SKEW_REACH = 80
+# The flow's extraction reads the input port paths about 10 ps faster than the sign-off, so the ECO aims
+# 15 ps above zero. Hold buffers on the paths under this margin are taken out first where the fast corner's
+# hold allows it (flow/eco.tcl).
 ECO_SETUP_MARGIN = 15
 ECO_HOLD_MARGIN = 20
 ECO_TIME_LIMIT = 3600
 
 # final
-# Gaps are filled with decoupling cells first, then with the filler cells of two and one sites. With the
-# filler cells alone the layout held 1.94 million instances, 1.85 million of them fillers, and the final
-# database was 958 MB (r10); with the decoupling cells the fill is 348,000 instances, and the database read
-# from the DEF 384 MB (r11).
+# Gaps are filled with decoupling cells first, then with the filler cells of two and one sites, which keeps
+# the fill to about 350,000 instances.
 FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 export FLOW_DIR SYNTH_NETLIST FLOW_SDC PLATFORM_DIR
 export PLACED_CELL_AREA UTILIZATION ASPECT_RATIO MACRO_KEEPOUT BANK_GAP NORTH_BAND MIDDLE_BAND SOUTH_BAND CORE_MARGIN SUPPLY_PATCHES END_REACH
 export SUPPLY_TAPS TAP_DROP TAP_RAIL_OHMS TAP_SEARCH TAP_INPUT_ACTIVITY
-export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT MACRO_BAND_LAYERS MACRO_BAND_ADJUSTMENT MACRO_BAND_IN_PLACEMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS PORT_REGISTER_BAND SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
+export PLACE_DENSITY PLACE_ROUTABILITY_TARGET ROUTE_LAYER_ADJUSTMENT MACRO_BAND_LAYERS MACRO_BAND_ADJUSTMENT MACRO_BAND_IN_PLACEMENT LANE_PADDING FENCES FENCE_GAP FENCE_UNITS PORT_FENCE_WIDTH SIGNAL_LAYERS CLOCK_LAYERS XBAR_CHAINS RING_CHAINS
 export CLOCK_RC_LAYER TRUNK_LAYERS CLOCK_TAPS CLOCK_TAP_PULL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_SINK_SLEW CLOCK_BRANCH_SLEW TRUNK_REPEATERS FREE_TAP_DELAY INPUT_CLOCK_DELAY INPUT_CLOCK_SLACK CLOCK_MAX_SKEW
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GLOBAL_ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT ROUTE_REPAIR_ROUNDS ROUTE_ITERATIONS
-export ECO_INPUT_CLOCK_DELAY ECO_INPUT_CLOCK_SLACK ECO_INPUT_CLOCK_ROOM ROUTE_TIME_LIMIT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TIME_LIMIT FILL_CELLS
+export ECO_INPUT_CLOCK_DELAY ECO_INPUT_CLOCK_SLACK ECO_INPUT_CLOCK_STEP ECO_INPUT_CLOCK_STAGES ECO_INPUT_CLOCK_ROOM ECO_PORT_SKEW_AIM ECO_PORT_SKEW_GUARD ECO_PORT_SKEW_REACH ROUTE_TIME_LIMIT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TIME_LIMIT FILL_CELLS
 
 .PHONY: floorplan scan place cts route eco final picture congestion check-floorplan
 

@@ -12,7 +12,7 @@ source flow/fences.tcl
 if {$::env(FENCES)} {
   source flow/regions.tcl
 }
-if {$::env(PORT_REGISTER_BAND) > 0} {
+if {$::env(PORT_FENCE_WIDTH) > 0} {
   source flow/port_fences.tcl
 }
 
@@ -24,7 +24,7 @@ if {$::env(MACRO_BAND_IN_PLACEMENT)} {
   source flow/adjust.tcl
 }
 
-# Free sites beside the response lanes' cells, where the detailed router's violations gather (r09)
+# Free sites beside the response lanes' cells, where the detailed router's violations gather
 if {$::env(LANE_PADDING) > 0} {
   set lane_cells [get_cells -quiet u_port*.u_lane*]
   puts "place: $::env(LANE_PADDING) sites of padding beside [llength $lane_cells] lane cells"
@@ -35,15 +35,21 @@ if {$::env(LANE_PADDING) > 0} {
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
 
-if {$::env(FENCES) || $::env(PORT_REGISTER_BAND) > 0} {
+if {$::env(FENCES) || $::env(PORT_FENCE_WIDTH) > 0} {
   drop_fences
+}
+# With the port fences the placer ends its routability steps early and leaves the buses over the macro band
+# crowded, so the placement is spread again from where the fences left it, with no fence.
+if {$::env(PORT_FENCE_WIDTH) > 0} {
+  global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+    -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
 }
 
 # scan chains by location
 source flow/stitch.tcl
 
 # ports and electrical repair
-# Every port keeps its own buffer through the later repairs, which else took some out (r06 sign-off).
+# Every port keeps its own buffer through the later repairs, which would else take some out.
 keep_port_buffers
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
