@@ -69,7 +69,7 @@ clocks of the neighbouring registers (the L2 slices, the controllers and the
 ring neighbours) to that arrival, within the tolerance below, at each corner.
 The tolerance matches the 30 ps skew target of the block's own registers.
 
-.. list-table:: Mean clock arrival from the pin, with the reference register (clock report of the final database of r21)
+.. list-table:: Mean clock arrival from the pin, with the reference register (clock report of the final database of r22)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -77,11 +77,11 @@ The tolerance matches the 30 ps skew target of the block's own registers.
      - ``xbar_clk``
      - ``ring_clk``
    * - SS, 0.63 V, 100 C
-     - 393.5 ps, ``u_port0.u_lane0.lane_data[41]``
-     - 56.9 ps, ``u_ring.hash_mask[3]``
+     - 360.1 ps, ``u_chpair0.gen_channel[1].u_response.head_data[240]``
+     - 59.5 ps, ``u_ring.hash_mask[0]``
    * - Fast corner
-     - 278.7 ps, ``u_chpair3.gen_channel[0].u_response.spare_data[201]``
-     - 34.5 ps, ``u_ring.applied_mask[7]``
+     - 253.8 ps, ``u_port2.u_lane0.lane_data[135]``
+     - 36.3 ps, ``u_ring.hash_mask[4]``
 
 The tolerance is +/- 30 ps at each corner. ``make clock-report`` prints these
 figures for the layout at hand.

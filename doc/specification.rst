@@ -189,9 +189,20 @@ port 4 (x = 285 um) the final wiring then uses 97 to 117 of every 156 M6
 tracks per 10 um from y = 100 to 250 um, where r11 used 131 to 143 from
 y = 60 to 200 um and 6 to 81 above y = 220 um, and the detailed router
 closes (r12).
-Global routing leaves 342 gcell edges over the capacity that it is given
-(r21; 122 in r19, 229 in r15), all over the macro band and all with free
-tracks, and the detailed router closes from up to 600.
+Global routing leaves 205 gcell edges over the capacity that it is given
+(r22), all over the macro band and all with free tracks, and the detailed
+router closes from up to 1,500.
+
+Each port's control registers, those that its request and response pins
+reach through combinational logic (the ready flag, the beat count, the
+ingress flags, the entry and tag counts that decide the next ready, the
+released tag count and the outstanding flag, 31 a port), are held during
+global placement in two boxes 8 um wide at the core's top edge, under
+``port_req_ready`` and under ``port_rsp_ready``; the fences are then dropped,
+and an incremental placement without them spreads the rest of the logic
+again. Their input paths, which have the port budget alone, then run about
+50 um from the pin (median, r22) where they ran about 250 um, and the long
+wires fall on register-to-register paths.
 
 Power grid
 ~~~~~~~~~~
@@ -298,13 +309,15 @@ pair gates in the south band. The flow moves each gate and each ungated tap
 0.7 of the way from there toward the branch point, which shortens the tree
 from the branch point more than it lengthens the leaf trees: the latest
 arrival at SS after the tree fell from 535.0 ps to 450.5 ps on estimated
-wires (r12 trials), and the final database reads 473.9 ps with derates at SS
-(r21), against 471.3 ps in r19, 411.8 ps in r15, 433.3 ps in r14, 447.9 ps in r13, 456.9 ps
-in r12 and 526.3 ps in r11. Each ungated port tap drives its tree through
-one more buffer (BUFx12f), since the input ports' registers hang on those
-taps and their budgets count from the mean arrival (section Port timing
-reference); on r19's placement that moved the setup WNS after the tree from
--68.2 to -52.9 ps. The
+wires (r12 trials), and the final database reads 414.9 ps with derates at SS
+(r22). Each ungated port tap drives its tree through one more buffer
+(BUFx12f), placed beside the tap's own buffer, since the input ports'
+registers hang on those taps and their budgets count from the mean arrival
+(section Port timing reference). On the routed database the ECO takes a
+tap's own buffer out where its latest port register lies more than 38 ps
+after the mean arrival at the port registers at SS (ports 0 and 6 in r22),
+and moves a port register still that late to an earlier leaf of its tree
+within 80 um. The
 regional gates and the trunk's buffers are SLVT cells. The port ingress registers with ``port_req_ready``
 and the count of data beats due, the allocator, the configuration unit, the
 reset synchronizer and every copy of the lane priority counter (section
@@ -335,9 +348,8 @@ The table was derived for the first estimate of the core, 460 x 271 um. In the
 core of 501.07 x 294.84 um the branch point lies about 35 um further from the
 pin and the farthest tap about 20 um further from the branch point, which adds
 about 17 ps at the trunk rate, for about 342 ps without derate and 359 ps with
-it. The trees built so far miss the limit at SS: 526.3 ps in r11,
-456.9 ps in r12, 447.9 ps in r13, 433.3 ps in r14, 411.8 ps in r15,
-471.3 ps in r19 and 473.9 ps in r21, all with derates (see the pending list). The leaf trees take most of it, 224 ps below the gate
+it. The trees built so far miss the limit at SS, 414.9 ps with derates in
+r22 (see the pending list). The leaf trees take most of it, 224 ps below the gate
 on r13's latest path and 280 ps on that of an r14 trial, in place of the
 table's 100 ps, because the registers of a region
 are not held to its strip and spread over about 150 x 250 um.
@@ -345,11 +357,11 @@ are not held to its strip and spread over about 150 x 250 um.
 Ungated flops must stay below 15% of ``xbar_clk`` flops. The project's target
 check (``scripts/check_targets.py``) found 95.4% of ``xbar_clk`` flops behind a
 regional gate on a placement of the RTL before commit 2ba1d39, which added
-the counter copies in the pair regions; on the placements of r12 to r15, r19 and r21 it
+the counter copies in the pair regions; on the placements of r12 to r15, r19, r21 and r22 it
 finds 95.2%. The per-region clock report (``scripts/clock_report.tcl``) gives
-insertion, skew and enable slack for each gate at both corners; on r21's final
-database the gates' enable slack is 17.4 to 110.1 ps for setup and 254.5 to
-506.1 ps for hold at SS, and 215.8 to 404.5 ps and 148.6 to 301.3 ps at FF
+insertion, skew and enable slack for each gate at both corners; on r22's final
+database the gates' enable slack is 29.0 to 114.9 ps for setup and 187.7 to
+465.1 ps for hold at SS, and 229.7 to 411.0 ps and 109.0 to 269.1 ps at FF
 (with derates).
 
 Port timing reference
@@ -1048,9 +1060,10 @@ judged for the same checks and for grid, placement, macros and corners, each
 alone, and in the first whole run to end (r16 record), r15 a layout that it
 has judged for slack, electrical, parasitics, power and ir, r19 the layout of
 the frozen RTL, which it has judged for slack, power and ir alone and in the
-second whole run to end (r20 record), open on ir alone, and r21 the layout of
-the current flow, with the repaired reset logic, judged in the third whole
-run (r21 record).
+second whole run to end (r20 record), open on ir alone, r21 the layout of
+the repaired reset logic, judged in the third whole run (r21 record), and r22
+the layout of the current flow, with the ports' control registers under
+their pins, judged in the fourth (r22 record).
 
 RTL freeze
 ----------
