@@ -121,8 +121,9 @@ ROUTE_TIME_LIMIT = 7200
 
 # ECO on the routed database
 # Rounds of repair on extracted wires, each routed in detail again; margins in ps; the time limit in s
-# holds for all the rounds' detailed routes together.
-ECO_ROUNDS = 2
+# holds for all the rounds' detailed routes together. The rounds after the second mend the slews of the
+# nets that the detailed router leads round the centre columns.
+ECO_ROUNDS = 6
 # one of CLOCK_BUFFERS that the ECO chains before the clock of each register that an input port reaches with
 # less than ECO_INPUT_CLOCK_SLACK ps of setup at SS, one for each ECO_INPUT_CLOCK_STEP ps that it lacks, at
 # most ECO_INPUT_CLOCK_STAGES and as many as leave its own paths ECO_INPUT_CLOCK_ROOM ps (see flow/eco.tcl),
