@@ -77,10 +77,10 @@ The tolerance matches the 30 ps skew target of the block's own registers.
      - ``xbar_clk``
      - ``ring_clk``
    * - SS, 0.63 V, 100 C
-     - 360.1 ps, ``u_chpair0.gen_channel[1].u_response.head_data[240]``
+     - 360.1 ps, ``u_port5.u_ingress.link_data[29]``
      - 59.5 ps, ``u_ring.hash_mask[0]``
    * - Fast corner
-     - 253.8 ps, ``u_port2.u_lane0.lane_data[135]``
+     - 253.8 ps, ``u_chpair2.gen_channel[1].u_request.entry[202]``
      - 36.3 ps, ``u_ring.hash_mask[4]``
 
 The tolerance is +/- 30 ps at each corner. ``make clock-report`` prints these

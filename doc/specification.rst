@@ -360,8 +360,8 @@ regional gate on a placement of the RTL before commit 2ba1d39, which added
 the counter copies in the pair regions; on the placements of r12 to r15, r19, r21 and r22 it
 finds 95.2%. The per-region clock report (``scripts/clock_report.tcl``) gives
 insertion, skew and enable slack for each gate at both corners; on r22's final
-database the gates' enable slack is 29.0 to 114.9 ps for setup and 187.7 to
-465.1 ps for hold at SS, and 229.7 to 411.0 ps and 109.0 to 269.1 ps at FF
+database the gates' enable slack is 29.0 to 112.0 ps for setup and 186.9 to
+465.1 ps for hold at SS, and 229.7 to 410.9 ps and 109.2 to 269.1 ps at FF
 (with derates).
 
 Port timing reference
