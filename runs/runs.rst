@@ -231,3 +231,16 @@ placement reports.
      - 0 router violations; sign-off drc passed
      - 84,805
      - `r21 <r21_reset_repair.rst>`_
+   * - r22
+     - 7814c3c (layout); 3e0637b (t28)
+     - port control registers under their pins to GDS, whole sign-off of its
+       layout; trials t22 to t28 (t22 to t25 stopped at or before global
+       routing, t26 and t27 from routed databases, t28 to GDS and a whole
+       sign-off stopped on slew)
+     - +15.2 (SS), +142.2 (FF), extracted; sign-off +7.9 (SS)
+     - 0.00; sign-off 0.00
+     - +40.8 (SS), +20.1 (FF); sign-off met (+10.4)
+     - 205 edges over the capacity given
+     - 0 router violations; sign-off drc passed
+     - 84,075
+     - `r22 <r22_port_registers_under_pins.rst>`_

@@ -11,178 +11,146 @@ gates.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of r21, which the committed flow builds
+The picture shows the final layout of r22, which the committed flow builds
 (cells and macros, nets hidden). Figures come from the records in
-[runs/](runs/runs.rst): r21 is the repair of two reset faults (the ready
-pins at the edge at which the logic resets, and the configuration load after
-both resets), the flow of commit 8075915 to GDS, repeated byte for byte by
-the CI run of that commit, and the whole sign-off run of its layout, with the
-trials t14 to t21 that were not taken; r20 is the whole sign-off run of r19's
-layout, and trials of short M5 supply taps and of later clocks for input
-registers (t9 to t13); r19 is the flow of commit 35b7974 to GDS, the layout
-of the frozen RTL; r18 to r06 are earlier layouts and trials, r05 the CI run
-of commit c0b0a17, r04 the depth script on 551c2d1 and r01 the first
-synthesis on 45eadd8. The current flow's figures are r21's, and commits
-after 8075915 change only the documents, the picture, the pending list and
-the clock report's print-out. Figures of earlier runs describe those runs'
-layouts.
+[runs/](runs/runs.rst): r22 is the flow of commit 7814c3c to GDS, with the
+ports' control registers held under their pins in placement and the late
+port registers mended at the ECO, repeated byte for byte by the CI run of
+that commit, and the whole sign-off run of its layout, with the trials t22
+to t28 that were not taken; r21 is the repair of two reset faults and its
+layout; r20 is the whole sign-off run of r19's layout, the frozen RTL's;
+r18 to r06 are earlier layouts and trials, r05 the CI run of commit
+c0b0a17, r04 the depth script on 551c2d1 and r01 the first synthesis on
+45eadd8. The current flow's figures are r22's. Figures of earlier runs
+describe those runs' layouts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform random 64-byte reads | at least 2.4 reads per cycle | 2.587 (depth 2), 2.634 (9), 2.608 (14) | r21 sign-off, `make depth` in r21 |
-| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS -24.6 ps with ideal clocks, within the 5% (r19: -56.1 ps) | r21 |
-| Clock period at SS, routed | 833 ps, SIGNOFF PASS | whole sign-off of r21's layout: missed at SS in mode func by 23.3 ps at 28 input port endpoints (`port_rsp_ready` into four ports' `tags_freed`), met at TT (+65.3 ps) and FF (+111.6 ps) and in mode shift; flow: -16.1 ps (SS), +120.1 ps (FF) on extracted wires; r19's layout of the frozen RTL: +1.4 ps | r21, r20 |
-| Hold | no violation at either corner | whole sign-off of r21's layout: met in both modes at every corner, +8.9 ps at worst (FF); flow: +41.3 ps (SS), +16.3 ps (FF) | r21 |
+| Throughput, uniform random 64-byte reads | at least 2.4 reads per cycle | 2.587 (depth 2), 2.634 (9), 2.608 (14) | r22 sign-off, `make depth` in r21 |
+| Clock period at SS, placed | 833 ps; placed worst slack within 5% (-42 ps) | WNS -65.5 ps with ideal clocks, beyond the 5% (r21: -24.6 ps); -4.3 ps once the tree is built (r21: -51.3 ps) | r22 |
+| Clock period at SS, routed | 833 ps, SIGNOFF PASS | whole sign-off of r22's layout: met at every corner in both modes, setup +7.9 ps at SS in mode func (`port_rsp_ready[1]` into port 1's output queue), +104.4 ps at TT, +152.1 ps at FF; flow: +15.2 ps (SS), +142.2 ps (FF) on extracted wires | r22 |
+| Hold | no violation at either corner | whole sign-off of r22's layout: met in both modes at every corner, +10.4 ps at worst (FF); flow: +40.8 ps (SS), +20.1 ps (FF) | r22 |
 | Cells | about 85,000 | 147,356 at depth 2 (166,237 at depth 9), synthesis at high effort | r21 |
 | Channel queue depth | nearest 85,000 cells within 2 to 14 | 2 | r01 |
-| Utilization | 56% | 55.0% placed, 57% final (84,805 um2 with macros) | r21 |
+| Utilization | 56% | 55% placed, 57% final (84,075 um2 with macros) | r22 |
 | Outline | about 1.7:1, fixed at RTL freeze | frozen: core 501.07 x 294.84 um (147,736 um2), die 505.39 x 299.16 um (151,192 um2) | r06 |
-| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r21 |
-| SLVT share of cells | at most 32% | 0.1% placed | r21 |
+| xbar_clk flops behind a regional gate | at least 85% | 95.2% | r22 |
+| SLVT share of cells | at most 32% | 0.1% placed | r22 |
 | Latency, port to channel | at most 9 cycles | 8 (`test=latency`) | r05 |
 | Latency, channel to port once the tag is next | at most 8 cycles | 6 by the bench's count, which the interface's count never exceeds | r05 |
-| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of up to 2,139 flops and 56 in the ring chain, shift simulation passes | r21 |
-| Equivalence of the flow's last netlist | proved | EQUIVALENT after both resets held for 4 cycles (final netlist, scan_en held at 0) | CI run of 8075915 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | CI run of 8075915 |
-| Coverage | 90% of lines and branches | 100% (844 lines) and 100% (283 branches) | CI run of 8075915 |
-| Insertion delay at SS | at most 380 ps | 473.9 ps with derates (340.9 ps at FF); r19: 471.3 ps | r21 |
-| Skew | at most 60 ps with derates, 30 ps target without | 113.4 ps with derates, 73.2 ps without (SS); 89.5 and 62.5 ps (FF); r19: 104.4 and 62.4 ps (SS) | r21 |
-| Global routing | no overflow | 342 gcell edges over the capacity given after repair, all over the macro band, where a fifth of M6 is held back, and all with free tracks; r19: 122 | r21 |
-| Detailed routing | no router violation | flow: none, no wiring fault; whole sign-off of r21's layout: routing, lvs and drc clean | r21 |
-| Slew | within the sign-off's limit (320 ps) at every pin | whole sign-off of r21's layout: met in both modes at every corner, 282.8 ps at worst (SS) | r21 |
-| IR drop | at most 2% per rail from the bump array | 2.15% (VDD), 2.55% (VSS) at 238.2 mW, fed at the bumps' 16 um pads, the memories at the specification's power; r19: 2.24% and 2.95%; trial t9 with supply taps (not taken, setup): 1.77% and 1.77% | r21, r20 (t9) |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: the whole run of r21's layout gave SIGNOFF FAIL, with 25 checks passed, slack and ir open under their pending rows, and clocks failed on a port register skew that no row named then; see Status | r21 |
+| Scan chains | 16 xbar_clk chains and 1 ring_clk chain | 16 chains of up to 2,139 flops and 56 in the ring chain, shift simulation passes | r22 |
+| Equivalence of the flow's last netlist | proved | EQUIVALENT after both resets held for 4 cycles (final netlist, scan_en held at 0) | CI run of 7814c3c |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | r22 sign-off |
+| Coverage | 90% of lines and branches | 100% (844 lines) and 100% (283 branches) | CI run of 7814c3c |
+| Insertion delay at SS | at most 380 ps | 414.9 ps with derates (308.6 ps at FF); r19: 471.3 ps | r22 |
+| Skew | at most 60 ps with derates, 30 ps target without | 95.2 ps with derates, 57.6 ps without (SS); 84.0 and 57.5 ps (FF); r19: 104.4 and 62.4 ps (SS), 83.4 and 52.9 ps (FF) | r22 |
+| Global routing | no overflow | 205 gcell edges over the capacity given after repair, all over the macro band, where a fifth of M6 is held back, and all with free tracks; r19: 122 | r22 |
+| Detailed routing | no router violation | flow: none, no wiring fault; whole sign-off of r22's layout: routing, lvs and drc clean | r22 |
+| Slew | within the sign-off's limit (320 ps) at every pin | whole sign-off of r22's layout: met in both modes at every corner, 314.1 ps at worst (SS) | r22 |
+| IR drop | at most 2% per rail from the bump array | 2.99% (VDD), 2.86% (VSS) at 232.2 mW, fed at the bumps' 16 um pads, the memories at the specification's power; r19: 2.24% and 2.95%, r21: 2.15% and 2.55% | r22 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not signed off: the whole run of r22's layout gave SIGNOFF OPEN, with 27 checks passed and ir open under its pending row; see Status | r22 |
 
 ## Status
 
-The design is **not signed off**. The whole `signoff` run of r21's layout,
-which the current flow builds from the repaired RTL, ended in 3 h 26 min with
-SIGNOFF FAIL (r21 record): 25 checks passed, among them electrical,
-parasitics, routing, lvs, drc, crossings, power, gatesim, mutants and goals;
-slack was open under its pending row (setup -23.3 ps at SS in mode func, on
-28 input port paths from `port_rsp_ready` into the `tags_freed` registers of
-ports 2, 3, 4 and 6), ir was open under its row (2.15% on VDD and 2.55% on
-VSS against 2%), and clocks failed on the port register skew of `xbar_clk`
-(52.8 ps at SS, 46.3 at TT, 43.0 at FF against 41.65 ps, at port 6's
-ungated tap), which no row named then and which now stands in the pending
-list. The whole run of r19's layout, the frozen RTL's, ended OPEN on ir
-alone (r20). The requirements put the command's reach at about 110,000
-synthesised cells in one level on ASAP7, and the depth-2 netlist has
-147,356.
+The design is **not signed off**. The whole `signoff` run of r22's layout,
+which the current flow builds, ended in 3 h 23 min with SIGNOFF OPEN (r22
+record): 27 checks passed, among them slack (setup and hold at every corner
+in both modes), clocks (port register skew of `xbar_clk` 29.9, 34.2 and
+36.9 ps at SS, TT and FF against 41.65 ps), electrical, routing, lvs, drc,
+crossings, power, gatesim, mutants and goals; ir was open under its row
+(2.99% on VDD and 2.86% on VSS against 2%). The requirements put the
+command's reach at about 110,000 synthesised cells in one level on ASAP7,
+and the depth-2 netlist has 147,356.
 
-| Check | r19, the frozen RTL (whole run, r20) | r21, the current flow (whole run) |
+| Check | r21 (whole run) | r22, the current flow (whole run) |
 |---|---|---|
-| slack | met at every corner in both modes: setup +1.4 ps at SS in mode func, hold +10.8 ps at FF | setup -23.3 ps at SS in mode func, 28 endpoints, all on input port paths (open); met at TT, FF and in mode shift; hold met, +8.9 ps at FF |
-| electrical | met at every corner in both modes, slew 286.2 ps at worst against 320 ps | met at every corner in both modes, slew 282.8 ps at worst |
-| parasitics | every net complete | every net complete |
-| routing | clean: no violation, short or open | clean: no violation, short or open |
-| lvs | no short or open | no short or open |
-| drc | no rule broken in the 306 windows that the deck ran on | no rule broken in the 306 windows that the deck ran on |
-| grid, placement, macros, corners | passed | passed |
-| clocks | passed; port register skew 38.0 ps at SS against 41.65 ps | failed: port register skew 52.8 ps at SS, 46.3 ps at TT, 43.0 ps at FF |
-| sdc, constrained, exceptions | passed | passed |
-| crossings, goals, bench, mutants, gatesim, equiv, rtl | passed | passed, with the new synchronizer of `ring_rst_n` |
-| power | passed, 243.5 mW | passed, 238.2 mW |
-| ir | 2.24% VDD, 2.95% VSS, with the pads (open) | 2.15% VDD, 2.55% VSS, with the pads (open) |
+| slack | setup -23.3 ps at SS in mode func, 28 input port endpoints (open); hold +8.9 ps | met at every corner in both modes: setup +7.9 ps at SS in mode func, hold +10.4 ps at FF |
+| clocks | failed: port register skew 52.8 / 46.3 / 43.0 ps at SS / TT / FF | passed: port register skew 29.9 / 34.2 / 36.9 ps; clock slew 44.4 ps at TT against 60 ps |
+| electrical | met, slew 282.8 ps at worst | met, slew 314.1 ps at worst against 320 ps |
+| parasitics, routing, lvs, drc | clean | clean; drc in the 306 windows that the deck ran on |
+| grid, placement, macros, corners, sdc, constrained, exceptions | passed | passed |
+| crossings, goals, bench, mutants, gatesim, equiv, rtl | passed | passed; goals 2.587 reads per cycle, mutants 28 of 30 |
+| power | passed, 238.2 mW | passed, 232.2 mW |
+| ir | 2.15% VDD, 2.55% VSS (open) | 2.99% VDD, 2.86% VSS (open) |
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure, at
-r21's figures: the sign-off's misses have the rows
-`wolin_mxb:slack:setup/func/SS`, `wolin_mxb:clocks:port_skew/func/*/xbar_clk`
-and `wolin_mxb:ir:drop/*`, the second added after the run; the other rows
-stand for the cell count and for the targets that the project's own checks
-measure. CI runs the flow to GDS, the
-function checks and the early
-checks of the sign-off command, and the project's own checks, which give
-SIGNOFF PARTIAL, never PASS.
+r22's figures: the sign-off's miss has the row `wolin_mxb:ir:drop/*`; the
+other rows stand for the cell count and for the targets that the project's
+own checks measure. CI runs the flow to GDS, the function checks and the
+early checks of the sign-off command, and the project's own checks, which
+give SIGNOFF PARTIAL, never PASS.
 
 RTL freeze is declared at commit 44904f5 (specification, section RTL freeze),
 with the outline above. A later RTL change needs a reason from a report, a
 review or a failing test.
 
 Closed: the specification and interface, the reference model, the whole RTL
-at its planned size, the repair of two reset faults (the ready pins now fall
-an edge before the logic behind them resets, and no configuration load starts
-against a ring node that may not have taken its reset; r21), the
+at its planned size, the repair of two reset faults (r21), the
 self-checking bench (twelve runs), the bench with late synchronizers (130
 runs), the four-state runs with both resets at their minimum lengths at 16
 ring_clk phases, the mutant and coverage checks (all in CI), the constraints
 of both modes, the flow from synthesis to GDS as make stages with checkpoints
-(scan swap and stitching, placement, the planned trunk with twelve regional
-gates and leaf trees, global and detailed routing, ECO stage with repair
+(scan swap and stitching, placement with the ports' control registers under
+their pins, the planned trunk with twelve regional gates and leaf trees,
+global and detailed routing, ECO stage with later clocks for early input
+registers, the mending of late ungated taps and port registers, repair
 rounds and the removal of surplus hold buffers, fill, extraction, merged
 GDS), a detailed route without violations and a final wiring without faults
-(r21), equivalence of the final netlist after reset, the scan enable's slews
-(r13 to r15), the bump array of the supply and its pads, the hand-off views
-(`make handoff`, written from r21's database; the integration notes' checks
-of them against the flat block were made on r14's), and the project's checks
-of the floorplan, scan chains, gating share, Vt mix, utilization, four-state
-reset, per-region clock tree and routed layout, each seen to fail on its bad
-input in tests/cases.
+(r22), equivalence of the final netlist after reset, the bump array of the
+supply and its pads, the hand-off views (`make handoff`, written from r22's
+database; the integration notes' checks of them against the flat block were
+made on r14's), and the project's checks of the floorplan, scan chains,
+gating share, Vt mix, utilization, four-state reset, per-region clock tree
+and routed layout, each seen to fail on its bad input in tests/cases.
+
+Options that the current layout does not use stay in the flow, off:
+`SUPPLY_TAPS` (short M5 supply taps, run at commit 65a5e13 in r20),
+`INPUT_CLOCK_DELAY` (later clocks for input registers at the tree stage,
+run at commit 6449432 in r20) and `FENCES` (region fences, the r07 trials
+at commit d71ee62).
 
 Open:
-- Sign-off: the whole run of r21's layout ends FAIL, with slack and ir open
-  and clocks failed on the port register skew, whose row now stands (r21).
-- Setup misses at SS on the new layout by 16.1 ps in the flow (23.3 ps in
-  the sign-off), on 19 input port paths from `port_rsp_ready` into the
-  `tags_freed` registers of ports 2, 3, 4 and 6. Those registers stand about
-  220 um below their pins, and their leaf is clocked 61 ps before the port
-  budgets' reference (r21). r19's layout of the frozen RTL met setup by
-  1.4 ps on the same class of paths. A later clock for those registers at
-  the ECO stage (`ECO_INPUT_CLOCK_DELAY`, t21) left -12.3 ps and made port
-  5's output queue miss by 11.0 ps, so it is off.
-- The port register skew of `xbar_clk` misses the sign-off's 41.65 ps on
-  r21's layout (52.8 ps at SS, 46.3 ps at TT, 43.0 ps at FF): the registers
-  of port 6's ungated tap arrive 53 ps after the mean at SS, behind the
-  buffer that the flow adds to each ungated port tap for the input ports'
-  setup (`FREE_TAP_DELAY`). r19's layout read 38.0 ps.
-- The layout of every netlist of the repaired RTL is a new draw: at medium
-  synthesis effort global routing ended 389 to 1,920 edges over capacity
-  (t16 to t19), and the frozen RTL's netlist still gives r19 exactly.
-- Global routing leaves 342 edges over the capacity that it is given (r21),
-  since the flow holds back a fifth of M6 over the macro band, and the
-  detailed router closes from them. The count moves with small changes to
-  the placement: 75 in r13, 131 in r14, 229 in r15, 122 in r19.
-- The clock tree misses the 380 ps insertion limit at SS (473.9 ps with
-  derates; 340.9 ps at FF meets it) and the 60 ps skew limit (113.4 ps at SS
-  and 89.5 ps at FF, with derates), and the 30 ps target without derates
-  (73.2 ps, r21). r15's tree read 411.8 ps
-  and 49.9 ps: the tree on r19's placement came out 45 ps later (r18), and
-  the ungated port taps are one buffer later on purpose (r19). The leaf trees below the regional gates take 220 to 280 ps,
-  since a region's registers spread over about 150 x 250 um. Wider wires on
-  the tree's upper levels were tried (r14 trial n), but the global routes'
-  estimate reads them as slower, so the repairs would work against them. A
-  trunk repeater and sharper slew aims (r17 trials c1 to c6) improved the
-  estimate after the tree by up to 11 ps, but the routed trees came out 26
-  to 41 ps later than r15's, since the tree builder picked other levels.
-- The static drop on r21's layout is 2.15% on VDD and 2.55% on VSS at
-  238.2 mW against 2% (2.24% and 2.95% on r19's), fed at the bumps' 16 um
-  pads, at the memories' power from the specification (the sign-off reads the memories' Liberty views
-  without their placeholder power groups, `make views`). VDD's worst point
-  lies at a clock buffer in the logic channel between port 4's and port 5's
-  columns, and VSS's at a hold buffer on the core's lower edge, whose nearest VSS bumps
-  stand 50 um away. On r15's grid both worst points (4.82% and 4.96%) lay at
-  row ends beside the request buffer memories, up to 10.8 um from an M5
-  strap of their rail; the flow now puts a short M5 strap at each such row
-  end, a VDD strap on M6 along the core's lower and upper edges and denser
-  straps over the request buffers (`SUPPLY_PATCHES`, r18 and r19). M5 straps
-  every 2.7, 3.6 or 5.4 um over the whole core stopped global routing at 320
-  to 603 edges over capacity (r17 trials t1 to t3). Short M5 taps where the
-  cells' current along a rail would drop more than 1.5 mV, with a VSS strap
-  on M6 along the core's lower edge (`SUPPLY_TAPS = 1`, flow/pdn_taps.tcl),
-  took the drop to 1.77% on both rails in trial t9 (r20), but setup then
-  missed by 8.5 ps after the ECO stage (t10), on input port paths into port
-  2's and port 4's freed tags, whose registers took their clock 50 ps before
-  the budgets' reference; a later clock for such registers
-  (`INPUT_CLOCK_DELAY`, t12) lost more elsewhere. Both options are off.
-  Grids measured before: r13's (9.45% and 14.48%), r14's (7.18% and 9.70%)
-  and r15's.
+- Sign-off: the whole run of r22's layout ends OPEN on ir alone (r22).
+- Global routing leaves 205 edges over the capacity that it is given (r22;
+  122 in r19), all over the macro band, where the flow holds back a fifth of
+  M6, and the detailed router closes from them. The count moves with the
+  placement. The nets over the centre column pair, which has no channel
+  between its two columns, are the ones that the detailed router leads
+  round, and six ECO rounds mend their slews.
+- The layout repeats exactly at 4 threads (`THREADS`, as CI runs it). A
+  change upstream of a stage, or another thread count, gives another
+  draw of the later stages, with figures that move by tens of ps and
+  hundreds of gcell edges (r21, r22 records).
+- The placed worst slack with ideal clocks is -65.5 ps, beyond the
+  specification's 5% (-42 ps): the incremental placement after the port
+  fences leaves the ports' register-to-register paths long until the tree
+  stage's repairs, which end at -4.3 ps (r22).
+- The clock tree misses the 380 ps insertion limit at SS (414.9 ps with
+  derates; 308.6 ps at FF meets it) and the 60 ps skew limit (95.2 ps at SS
+  and 84.0 ps at FF, with derates), and the 30 ps target without derates
+  (57.6 ps, r22). Skew with derates at FF is 0.6 ps over r19's 83.4 ps. The
+  leaf trees below the regional gates take 220 to 280 ps, since a region's
+  registers spread over about 150 x 250 um, and the taps stand near the
+  centre, so the ungated trees of the outer ports run longest.
+- The static drop on r22's layout is 2.99% on VDD and 2.86% on VSS at
+  232.2 mW against 2% (2.15% and 2.55% on r21's, 2.24% and 2.95% on r19's),
+  fed at the bumps' 16 um pads, at the memories' power from the
+  specification (the sign-off reads the memories' Liberty views without
+  their placeholder power groups, `make views`). VDD's worst point lies in
+  the logic channel between port 2's and port 3's columns (169.9, 160.1 um),
+  where the incremental placement after the port fences packs cells more
+  densely than r21's placement did, and VSS's at a clock buffer of port 6's
+  tree (325.1, 144.2 um). The short M5 supply taps (`SUPPLY_TAPS`) met 2%
+  on r19's layout but cost the input paths setup (r20); M5 straps every 2.7
+  to 5.4 um over the whole core stopped global routing at 320 to 603 edges
+  over capacity (r17).
 - The cell count is 1.76 times the specification's estimate of 85,000 at the
   smallest accepted depth (signoff/pending, key `cells`). The registers set
   the count, and nothing was cut to reach it. The locked limits state
   `cells = 170000`, which differs from the specification's 85,000.
-- Regional gate enable slacks on r15's final database (clock report): at SS
-  setup 34.2 to 129.5 ps and hold 202.4 to 461.1 ps; at FF setup 224.4 to
-  383.9 ps and hold 123.0 to 269.4 ps.
+- Regional gate enable slacks on r22's final database (clock report, with
+  derates): at SS setup 29.0 to 112.0 ps and hold 186.9 to 465.1 ps; at FF
+  setup 229.7 to 410.9 ps and hold 109.2 to 269.1 ps.
 - The Murphi models (`make model`) pass under the current rules and fail, as
   expected, under the former write rule, pair enable and change rule; they
   are cut down to two ports, as doc/models.rst states.
@@ -231,7 +199,7 @@ Open:
 | `make clock-report`, `make check-layout` | The per-region clock report at both corners and the routed layout's check |
 | `make handoff` | The views that chip integration takes (abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and the GDS), written into `build/handoff` from the final layout outside CI, as the Wolin-MXB integration notes describe under Hand-off views |
 | `make model` | The Murphi models (outside CI, needs the `rumur` package) |
-| `make signoff` | The whole sign-off run on the final layout (3 h 26 min on r21's layout and 4 h 5 min on r19's at `-j 6`, beside other work) |
+| `make signoff` | The whole sign-off run on the final layout (3 h 23 min on r22's layout at `-j 6`, beside other work) |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the four tools listed in [tools/README.rst](tools/README.rst): synthesis, place
