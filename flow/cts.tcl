@@ -48,6 +48,28 @@ proc sink_middle {iterms} {
   set middle [expr {[llength $xs] / 2}]
   return [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
 }
+
+# Each ungated register joins the nearer of two trees, its port's or the core's, by the distance to the
+# median of their sinks. The placer puts a port's response priority registers beside the response crossbar
+# in the south band, and a port tree that reached them from the port's column would have its root halfway.
+lassign [sink_middle [dict get $free_sinks core]] core_x core_y
+for {set port 0} {$port < 8} {incr port} {
+  set iterms [dict get $free_sinks port$port]
+  lassign [sink_middle $iterms] port_x port_y
+  set kept [list]
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {abs($x - $core_x) + abs($y - $core_y) < abs($x - $port_x) + abs($y - $port_y)} {
+      dict lappend free_sinks core $iterm
+    } else {
+      lappend kept $iterm
+    }
+  }
+  puts "clock: [expr {[llength $iterms] - [llength $kept]}] of port $port's ungated registers join the core's tree"
+  dict set free_sinks port$port $kept
+}
 set tap_places [dict create]
 for {set pair 0} {$pair < 4} {incr pair} {
   set west_port [expr {2 * $pair}]
