@@ -31,9 +31,8 @@ END_REACH = 1.35
 # SUPPLY_TAPS = 1 adds a VSS strap on M6 along the core's lower edge, and short M5 straps where a rail's
 # modelled drop from the cells' power exceeds TAP_DROP mV (flow/pdn_taps.tcl, before global routing); the
 # rails are modelled at TAP_RAIL_OHMS per um, taps go on free tracks within TAP_SEARCH um of the worst point,
-# and the data inputs toggle TAP_INPUT_ACTIVITY of the cycles in the power that sets them. It is off, since
-# its straps cost the input port paths setup at SS.
-SUPPLY_TAPS = 0
+# and the data inputs toggle TAP_INPUT_ACTIVITY of the cycles in the power that sets them.
+SUPPLY_TAPS = 1
 TAP_DROP = 1.5
 TAP_RAIL_OHMS = 28
 TAP_SEARCH = 1.5
