@@ -63,6 +63,70 @@ foreach name {VDD VSS} {
   }
 }
 
+# M6 straps at the core's sides
+# With TAP_ROW_ENDS = 1 each M6 strap that ends less than one strap pitch (10.8 um) short of the core's left
+# or right edge is drawn on to the edge, where no M6 shape of the other net comes nearer than the straps'
+# own spacing (0.16 um) and no pin on M6 nearer than 0.5 um, so that the row ends beyond a rail's last via
+# stack can take a tap.
+if {$::env(TAP_ROW_ENDS)} {
+  set m6 [$tech findLayer M6]
+  set core [$block getCoreArea]
+  set reach [expr {round(10.8 * $dbu)}]
+  set m6_shapes [list]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m6} {
+          lappend m6_shapes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] 160]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m6} {
+          lappend m6_shapes [list pin [$box xMin] [$box yMin] [$box xMax] [$box yMax] 500]
+        }
+      }
+    }
+  }
+  set row_end_straps 0
+  foreach name {VDD VSS} {
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    set straps [list]
+    foreach strap [dict get $tap_m6 $name] {
+      lassign $strap y0 y1 x0 x1
+      set width [expr {$y1 - $y0}]
+      foreach {from to side} [list [$core xMin] [expr {$x0 + $width}] left [expr {$x1 - $width}] [$core xMax] right] {
+        if {$to - $from - $width >= $reach || $to - $from <= $width} {
+          continue
+        }
+        set free 1
+        foreach other $m6_shapes {
+          lassign $other owner ox0 oy0 ox1 oy1 clear
+          if {$owner ne $name && $ox1 > $from - $clear && $ox0 < $to + $clear && $oy1 > $y0 - $clear && $oy0 < $y1 + $clear} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          odb::dbSBox_create $swire $m6 $from $y0 $to $y1 STRIPE
+          if {$side eq "left"} {
+            set x0 $from
+          } else {
+            set x1 $to
+          }
+          incr row_end_straps
+        }
+      }
+      lappend straps [list $y0 $y1 $x0 $x1]
+    }
+    dict set tap_m6 $name $straps
+  }
+  puts "pdn_taps: $row_end_straps M6 straps drawn on to the core's sides"
+}
+
 # via templates, taken from a core strap of 0.12 um: the shapes at a rail crossing and at each width of M6
 proc tap_crossing_shapes {net x y patterns} {
   set shapes [list]
