@@ -69,7 +69,7 @@ clocks of the neighbouring registers (the L2 slices, the controllers and the
 ring neighbours) to that arrival, within the tolerance below, at each corner.
 The tolerance matches the 30 ps skew target of the block's own registers.
 
-.. list-table:: Mean clock arrival from the pin, with the reference register (clock report of the final database of r22)
+.. list-table:: Mean clock arrival from the pin, with the reference register (clock report of the final database of r23)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -77,11 +77,11 @@ The tolerance matches the 30 ps skew target of the block's own registers.
      - ``xbar_clk``
      - ``ring_clk``
    * - SS, 0.63 V, 100 C
-     - 360.1 ps, ``u_port5.u_ingress.link_data[29]``
-     - 59.5 ps, ``u_ring.hash_mask[0]``
+     - 373.3 ps, ``u_port3.u_output_queue.entry_data[389]``
+     - 71.9 ps, ``u_ring.applied_mask[4]``
    * - Fast corner
-     - 253.8 ps, ``u_chpair2.gen_channel[1].u_request.entry[202]``
-     - 36.3 ps, ``u_ring.hash_mask[4]``
+     - 264.8 ps, ``u_port6.u_reorder.got_first[104]``
+     - 44.6 ps, ``u_ring.applied_mask[3]``
 
 The tolerance is +/- 30 ps at each corner. ``make clock-report`` prints these
 figures for the layout at hand.

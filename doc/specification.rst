@@ -189,9 +189,10 @@ port 4 (x = 285 um) the final wiring then uses 97 to 117 of every 156 M6
 tracks per 10 um from y = 100 to 250 um, where r11 used 131 to 143 from
 y = 60 to 200 um and 6 to 81 above y = 220 um, and the detailed router
 closes (r12).
-Global routing leaves 205 gcell edges over the capacity that it is given
-(r22), all over the macro band and all with free tracks, and the detailed
-router closes from up to 1,500.
+Global routing leaves 241 gcell edges over the capacity that it is given
+(r23), all over the macro band, most of them at the mouths of the channels
+beside the centre column pair, and the detailed router closes from up to
+1,500.
 
 Each port's control registers, those that its request and response pins
 reach through combinational logic (the ready flag, the beat count, the
@@ -227,8 +228,8 @@ M5.
      - 21.6 um
    * - M6, above and below the columns
      - 0.16 um
-     - 10.8 um, and one more VDD strap along each of the core's lower and
-       upper edges
+     - 10.8 um, one more VDD strap along each of the core's lower and upper
+       edges, and one more VSS strap along the lower edge
    * - M7
      - 0.544 um, the widest of its table
      - 10.8 um
@@ -248,14 +249,19 @@ whole core would do the same, but their via stacks take M3 and M4 tracks, and
 global routing then stopped at 320 to 603 edges over capacity (r17 trials). M8
 and M9 carry none. The sources are a 50 um array of bumps on each rail, each a
 16 um pad over the M9 straps of its rail, as given in the Wolin-MXB
-integration notes, section Power; fed at the pads, r21's layout drops 2.15% on
-VDD and 2.55% on VSS (2.24% and 2.95% on r19's, 4.82% and 4.96% on r15's grid).
-Its worst points lie at strong cells that draw their current along the rails:
-buffers on the core's lower edge under the channel pins and the large clock
-buffers. Short M5
-taps at such cells, with a VSS strap along the core's lower edge (the flow's
-``SUPPLY_TAPS`` option, off), took a trial layout to 1.77% on both rails,
-but the trials' final setup missed by 2.3 to 8.6 ps at SS (r20 record). The
+integration notes, section Power. Without taps the worst points lay at strong
+cells that draw their current along the rails: buffers on the core's lower
+edge under the channel pins and the large clock buffers (2.24% on VDD and
+2.95% on VSS on r19's layout, 2.99% and 2.86% on r22's, 4.82% and 4.96% on
+r15's grid). Before global routing the flow therefore puts a short M5 tap of
+a rail's net, with the grid's via stacks, on a free track wherever a model of
+the rail between its stacks, loaded with each cell's power, drops more than
+1.5 mV (flow/pdn_taps.tcl, 3,017 taps on r23), and a VSS strap runs along
+the core's lower edge. Fed at the pads, r23's layout drops 2.02% on VDD and
+1.85% on VSS. The VDD miss lies at the core's lower left corner, where the
+core's VDD straps begin 8 um in from the edge and the row under the output
+buffers has no stack nearer; a tap needs an M6 strap of its net above it,
+and none reaches there (r23 record). The
 static drop limit of 2% per rail is this block's share of the chip's drop. The
 macros draw an estimated 65.6 mW at full rate (1.6 mW for each of 32 reorder
 macros and 0.9 mW for each of 16 request buffer macros).
@@ -309,13 +315,17 @@ pair gates in the south band. The flow moves each gate and each ungated tap
 0.7 of the way from there toward the branch point, which shortens the tree
 from the branch point more than it lengthens the leaf trees: the latest
 arrival at SS after the tree fell from 535.0 ps to 450.5 ps on estimated
-wires (r12 trials), and the final database reads 414.9 ps with derates at SS
-(r22). Each ungated port tap drives its tree through one more buffer
+wires (r12 trials), and the final database reads 430.5 ps with derates at SS
+(r23). An ungated register of a port hangs on its port's tap or on the
+core's, whichever tree's sinks have their median nearer: each port's
+response priority registers, which stand beside the response crossbar in
+the south band, join the core's tree, so that no port tree has its root
+halfway between the two (r23). Each ungated port tap drives its tree through one more buffer
 (BUFx12f), placed beside the tap's own buffer, since the input ports'
 registers hang on those taps and their budgets count from the mean arrival
 (section Port timing reference). On the routed database the ECO takes a
 tap's own buffer out where its latest port register lies more than 38 ps
-after the mean arrival at the port registers at SS (ports 0 and 6 in r22),
+after the mean arrival at the port registers at SS (none in r23),
 and moves a port register still that late to an earlier leaf of its tree
 within 80 um. The
 regional gates and the trunk's buffers are SLVT cells. The port ingress registers with ``port_req_ready``
@@ -348,8 +358,8 @@ The table was derived for the first estimate of the core, 460 x 271 um. In the
 core of 501.07 x 294.84 um the branch point lies about 35 um further from the
 pin and the farthest tap about 20 um further from the branch point, which adds
 about 17 ps at the trunk rate, for about 342 ps without derate and 359 ps with
-it. The trees built so far miss the limit at SS, 414.9 ps with derates in
-r22 (see the pending list). The leaf trees take most of it, 224 ps below the gate
+it. The trees built so far miss the limit at SS, 430.5 ps with derates in
+r23 (see the pending list). The leaf trees take most of it, 224 ps below the gate
 on r13's latest path and 280 ps on that of an r14 trial, in place of the
 table's 100 ps, because the registers of a region
 are not held to its strip and spread over about 150 x 250 um.
@@ -357,11 +367,11 @@ are not held to its strip and spread over about 150 x 250 um.
 Ungated flops must stay below 15% of ``xbar_clk`` flops. The project's target
 check (``scripts/check_targets.py``) found 95.4% of ``xbar_clk`` flops behind a
 regional gate on a placement of the RTL before commit 2ba1d39, which added
-the counter copies in the pair regions; on the placements of r12 to r15, r19, r21 and r22 it
+the counter copies in the pair regions; on the placements of r12 to r15, r19, r21, r22 and r23 it
 finds 95.2%. The per-region clock report (``scripts/clock_report.tcl``) gives
-insertion, skew and enable slack for each gate at both corners; on r22's final
-database the gates' enable slack is 29.0 to 112.0 ps for setup and 186.9 to
-465.1 ps for hold at SS, and 229.7 to 410.9 ps and 109.2 to 269.1 ps at FF
+insertion, skew and enable slack for each gate at both corners; on r23's final
+database the gates' enable slack is 15.7 to 66.1 ps for setup and 213.9 to
+484.2 ps for hold at SS, and 229.7 to 368.8 ps and 131.9 to 291.1 ps at FF
 (with derates).
 
 Port timing reference
@@ -1061,9 +1071,10 @@ alone, and in the first whole run to end (r16 record), r15 a layout that it
 has judged for slack, electrical, parasitics, power and ir, r19 the layout of
 the frozen RTL, which it has judged for slack, power and ir alone and in the
 second whole run to end (r20 record), open on ir alone, r21 the layout of
-the repaired reset logic, judged in the third whole run (r21 record), and r22
-the layout of the current flow, with the ports' control registers under
-their pins, judged in the fourth (r22 record).
+the repaired reset logic, judged in the third whole run (r21 record), r22
+the layout with the ports' control registers under their pins, judged in the
+fourth (r22 record), and r23 the layout of the current flow, with the supply
+taps on, judged in the fifth (r23 record).
 
 RTL freeze
 ----------

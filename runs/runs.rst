@@ -244,3 +244,15 @@ placement reports.
      - 0 router violations; sign-off drc passed
      - 84,075
      - `r22 <r22_port_registers_under_pins.rst>`_
+   * - r23
+     - 4abe16b (layout)
+     - supply taps and the nearer ungated trees to GDS, whole sign-off of its
+       layout; trials t29 (taps alone, to GDS), t30 (nearer trees alone, to
+       GDS) and t31 (row end straps, from r23's tree database to GDS)
+     - +5.3 (SS), +157.0 (FF), extracted; sign-off +0.3 (SS)
+     - 0.00; sign-off 0.00
+     - +52.1 (SS), +20.1 (FF); sign-off met (+13.5)
+     - 241 edges over the capacity given
+     - 0 router violations; sign-off drc passed
+     - 84,344
+     - `r23 <r23_supply_taps_and_nearer_trees.rst>`_
