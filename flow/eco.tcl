@@ -330,6 +330,68 @@ if {$::env(ECO_ROUNDS) > 0} {
        -droute_end_iter $::env(ROUTE_ITERATIONS) -droute_time_limit $::env(ECO_TIME_LIMIT)]
 }
 
+# clock input buffer on a VDD via stack
+# The clock pin's input buffer stands beside the pin at the core's lower left corner, where the rows run
+# past the last VDD via stack, and it draws more current than any cell near it. With ECO_TRUNK_ON_SUPPLY = 1
+# it moves so that its middle stands over the nearest VDD strap of M5 that crosses its row, whose vias reach
+# the rows' rails, or as near it as a free place allows; the other cells stay where they are, and the two
+# nets that it joins are routed again.
+if {$::env(ECO_TRUNK_ON_SUPPLY)} {
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk [$block findInst clock_trunk_buffer]
+  set box [$trunk getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set strap ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      if {[$wire yMin] > [$box yMax] || [$wire yMax] < [$box yMin]} continue
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {$strap eq "" || abs($x - $middle) < abs($strap - $middle)} {
+        set strap $x
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set x [expr {[$core xMin] + round(($strap - $width / 2 - [$core xMin]) / double($site)) * $site}]
+  set before [list [$box xMin] [$box yMin]]
+  global_route -start_incremental
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {$inst ne $trunk} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  $trunk setPlacementStatus PLACED
+  $trunk setLocation $x [$box yMin]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {$inst ne $trunk} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+  $trunk setPlacementStatus FIRM
+  foreach iterm [$trunk getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set layers [split $::env(SIGNAL_LAYERS) -]
+  detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -droute_time_limit $::env(ECO_TIME_LIMIT) -verbose 1
+  set box [$trunk getBBox]
+  set file [open $report_dir/5_eco_trunk.txt w]
+  puts $file [format "clock input buffer from %.3f %.3f to %.3f %.3f um, VDD strap of M5 at %.3f um" \
+    {*}[lmap v [concat $before [$box xMin] [$box yMin] $strap] {expr {$v / double($dbu)}}]]
+  close $file
+  puts [exec cat $report_dir/5_eco_trunk.txt]
+}
+
 # markers that the router left, mended where it can
 set violations [mend_routes]
 puts "eco: $violations router violations after the repairs"
