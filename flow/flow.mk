@@ -227,7 +227,9 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl tools/pnr.tcl flow
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
 
 # the merged layout is streamed by the open layout viewer, with the platform's cell layouts
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+# The DEF's rule has no recipe of its own, so make does not see it change within a run; the GDS and the
+# picture follow the final database as well.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def flow/gds.py
 	klayout -zz -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -2 $(FLOW_DIR)/gds.log
 
@@ -237,7 +239,7 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/3_place.odb flow/congestion.tcl
 # the picture is drawn by the open tool from the final DEF
 # A script error leaves the window open instead of ending the session, hence the time limit, and a failed
 # image write is only a warning, hence the test for the file.
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def flow/picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  && test -s $@ || (tail -20 $(FLOW_DIR)/picture.log; echo "no picture written"; exit 1)
