@@ -69,7 +69,7 @@ clocks of the neighbouring registers (the L2 slices, the controllers and the
 ring neighbours) to that arrival, within the tolerance below, at each corner.
 The tolerance matches the 30 ps skew target of the block's own registers.
 
-.. list-table:: Mean clock arrival from the pin, with the reference register (clock report of the final database of r23)
+.. list-table:: Mean clock arrival from the pin, with the reference register (clock report of the final database of r24)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -77,10 +77,10 @@ The tolerance matches the 30 ps skew target of the block's own registers.
      - ``xbar_clk``
      - ``ring_clk``
    * - SS, 0.63 V, 100 C
-     - 373.3 ps, ``u_port3.u_output_queue.entry_data[389]``
+     - 378.8 ps, ``u_port6.u_lane1.lane_data[133]``
      - 71.9 ps, ``u_ring.applied_mask[4]``
    * - Fast corner
-     - 264.8 ps, ``u_port6.u_reorder.got_first[104]``
+     - 268.8 ps, ``u_port0.u_lane1.lane_data[12]``
      - 44.6 ps, ``u_ring.applied_mask[3]``
 
 The tolerance is +/- 30 ps at each corner. ``make clock-report`` prints these

@@ -190,7 +190,7 @@ tracks per 10 um from y = 100 to 250 um, where r11 used 131 to 143 from
 y = 60 to 200 um and 6 to 81 above y = 220 um, and the detailed router
 closes (r12).
 Global routing leaves 241 gcell edges over the capacity that it is given
-(r23), all over the macro band, most of them at the mouths of the channels
+(r24, whose route stage is r23's), all over the macro band, most of them at the mouths of the channels
 beside the centre column pair, and the detailed router closes from up to
 1,500.
 
@@ -256,12 +256,12 @@ edge under the channel pins and the large clock buffers (2.24% on VDD and
 r15's grid). Before global routing the flow therefore puts a short M5 tap of
 a rail's net, with the grid's via stacks, on a free track wherever a model of
 the rail between its stacks, loaded with each cell's power, drops more than
-1.5 mV (flow/pdn_taps.tcl, 3,017 taps on r23), and a VSS strap runs along
-the core's lower edge. Fed at the pads, r23's layout drops 2.02% on VDD and
-1.85% on VSS. The VDD miss lies at the core's lower left corner, where the
-core's VDD straps begin 8 um in from the edge and the row under the output
-buffers has no stack nearer; a tap needs an M6 strap of its net above it,
-and none reaches there (r23 record). The
+1.5 mV (flow/pdn_taps.tcl, 3,017 taps on r24), and a VSS strap runs along
+the core's lower edge. A tap needs an M6 strap of its net above it, and the
+core's VDD straps begin 8 um in from its left edge, so the rows' ends there
+have no VDD stack nearer; the clock input buffer therefore stands over that
+first strap (section Clock tree). Fed at the pads, r24's layout drops 1.94% on
+VDD and 1.85% on VSS (r24 record). The
 static drop limit of 2% per rail is this block's share of the chip's drop. The
 macros draw an estimated 65.6 mW at full rate (1.6 mW for each of 32 reorder
 macros and 0.9 mW for each of 16 request buffer macros).
@@ -306,7 +306,10 @@ Clock tree
 ~~~~~~~~~~
 
 ``xbar_clk`` enters 2 um from the southwest corner and is distributed by a
-planned trunk. From the pin the trunk runs on M6 and M7 at double width to a
+planned trunk. The pin drives an input buffer, which stands over the first
+VDD strap of M5, 8 um in from the core's edge, since at the rows' ends beside
+the pin its current alone took the static drop over 2% (r23, r24 records).
+From the buffer the trunk runs on M6 and M7 at double width to a
 branch point in the middle band below the centre of the block, because
 buffers cannot stand on the macros. From there a balanced tree reaches 12
 taps, each with one regional gate (an ICG with test enable). The eight port
@@ -315,8 +318,8 @@ pair gates in the south band. The flow moves each gate and each ungated tap
 0.7 of the way from there toward the branch point, which shortens the tree
 from the branch point more than it lengthens the leaf trees: the latest
 arrival at SS after the tree fell from 535.0 ps to 450.5 ps on estimated
-wires (r12 trials), and the final database reads 430.5 ps with derates at SS
-(r23). An ungated register of a port hangs on its port's tap or on the
+wires (r12 trials), and the final database reads 436.4 ps with derates at SS
+(r24). An ungated register of a port hangs on its port's tap or on the
 core's, whichever tree's sinks have their median nearer: each port's
 response priority registers, which stand beside the response crossbar in
 the south band, join the core's tree, so that no port tree has its root
@@ -325,7 +328,7 @@ halfway between the two (r23). Each ungated port tap drives its tree through one
 registers hang on those taps and their budgets count from the mean arrival
 (section Port timing reference). On the routed database the ECO takes a
 tap's own buffer out where its latest port register lies more than 38 ps
-after the mean arrival at the port registers at SS (none in r23),
+after the mean arrival at the port registers at SS (none in r24),
 and moves a port register still that late to an earlier leaf of its tree
 within 80 um. The
 regional gates and the trunk's buffers are SLVT cells. The port ingress registers with ``port_req_ready``
@@ -358,8 +361,8 @@ The table was derived for the first estimate of the core, 460 x 271 um. In the
 core of 501.07 x 294.84 um the branch point lies about 35 um further from the
 pin and the farthest tap about 20 um further from the branch point, which adds
 about 17 ps at the trunk rate, for about 342 ps without derate and 359 ps with
-it. The trees built so far miss the limit at SS, 430.5 ps with derates in
-r23 (see the pending list). The leaf trees take most of it, 224 ps below the gate
+it. The trees built so far miss the limit at SS, 436.4 ps with derates in
+r24 (see the pending list). The leaf trees take most of it, 224 ps below the gate
 on r13's latest path and 280 ps on that of an r14 trial, in place of the
 table's 100 ps, because the registers of a region
 are not held to its strip and spread over about 150 x 250 um.
@@ -369,9 +372,9 @@ check (``scripts/check_targets.py``) found 95.4% of ``xbar_clk`` flops behind a
 regional gate on a placement of the RTL before commit 2ba1d39, which added
 the counter copies in the pair regions; on the placements of r12 to r15, r19, r21, r22 and r23 it
 finds 95.2%. The per-region clock report (``scripts/clock_report.tcl``) gives
-insertion, skew and enable slack for each gate at both corners; on r23's final
-database the gates' enable slack is 15.7 to 66.1 ps for setup and 213.9 to
-484.2 ps for hold at SS, and 229.7 to 368.8 ps and 131.9 to 291.1 ps at FF
+insertion, skew and enable slack for each gate at both corners; on r24's final
+database the gates' enable slack is 15.6 to 66.1 ps for setup and 213.1 to
+484.2 ps for hold at SS, and 229.6 to 368.8 ps and 131.8 to 291.2 ps at FF
 (with derates).
 
 Port timing reference
@@ -1073,8 +1076,9 @@ the frozen RTL, which it has judged for slack, power and ir alone and in the
 second whole run to end (r20 record), open on ir alone, r21 the layout of
 the repaired reset logic, judged in the third whole run (r21 record), r22
 the layout with the ports' control registers under their pins, judged in the
-fourth (r22 record), and r23 the layout of the current flow, with the supply
-taps on, judged in the fifth (r23 record).
+fourth (r22 record), r23 the layout with the supply taps on, judged in the
+fifth (r23 record), and r24 the layout of the current flow, r23's with the
+clock input buffer over a VDD strap, judged in the sixth (r24 record).
 
 RTL freeze
 ----------

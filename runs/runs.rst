@@ -256,3 +256,14 @@ placement reports.
      - 0 router violations; sign-off drc passed
      - 84,344
      - `r23 <r23_supply_taps_and_nearer_trees.rst>`_
+   * - r24
+     - 4c7807b (layout)
+     - the clock input buffer over a VDD strap by the ECO on r23's routed
+       database, to GDS, whole sign-off of its layout
+     - +4.5 (SS), +157.0 (FF), extracted; sign-off +0.02 (SS)
+     - 0.00; sign-off 0.00
+     - +51.4 (SS), +20.1 (FF); sign-off met (+13.7)
+     - 241 edges over the capacity given (r23's route stage)
+     - 0 router violations; sign-off drc passed
+     - 84,344
+     - `r24 <r24_clock_input_buffer_on_supply.rst>`_
